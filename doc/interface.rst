@@ -111,22 +111,22 @@ all ones.
 The operations are listed below. Arithmetic wraps modulo 2 to the power w.
 The shift amount is the low log2(w) bits of the second operand's element.
 
-====  ===========  ======================================================  =====
-op    name         result element e                                        queue
-====  ===========  ======================================================  =====
-0     ADD          a + b                                                   ALU
-1     SUB          a - b                                                   ALU
-2     SLL          a shifted left by the amount                            ALU
-3     SRL          a shifted right by the amount, zero fill                ALU
-4     SRA          a shifted right by the amount, sign fill                ALU
-5     MUL          low w bits of a * b                                     MUL
-6     CMPEQ        mask bit e = (a == b)                                   ALU
-7     CMPLT        mask bit e = (a < b), signed                            ALU
-8     CMPLTU       mask bit e = (a < b), unsigned                          ALU
-9     LOAD         register ``vd`` takes the load beat for ``vd``          ALU
-10    STORE        register ``vs1`` is sent as one store beat              ALU
-11-15 reserved     no effect; the micro-op completes                       ALU
-====  ===========  ======================================================  =====
+=====  ===========  ======================================================  =====
+op     name         result element e                                        queue
+=====  ===========  ======================================================  =====
+0      ADD          a + b                                                   ALU
+1      SUB          a - b                                                   ALU
+2      SLL          a shifted left by the amount                            ALU
+3      SRL          a shifted right by the amount, zero fill                ALU
+4      SRA          a shifted right by the amount, sign fill                ALU
+5      MUL          low w bits of a * b                                     MUL
+6      CMPEQ        mask bit e = (a == b)                                   ALU
+7      CMPLT        mask bit e = (a < b), signed                            ALU
+8      CMPLTU       mask bit e = (a < b), unsigned                          ALU
+9      LOAD         register ``vd`` takes the load beat for ``vd``          ALU
+10     STORE        register ``vs1`` is sent as one store beat              ALU
+11-15  reserved     no effect; the micro-op completes                       ALU
+=====  ===========  ======================================================  =====
 
 In the table, a is element e of ``vs1`` and b is element e of ``vs2`` or the
 scalar.
@@ -276,7 +276,7 @@ port                   dir    width  function
 
 The top sends a micro-op to all four lanes in the same cycle, and only when
 every lane holds a credit for the micro-op's queue. The lane returns one
-credit for each entry it frees. It starts with ``IQ_ENTRIES`` credits in each
+credit for each entry it frees. It starts with ``VXU_IQ_ENTRIES`` (20) credits in each
 queue and 8 in the load buffer, and the top's counters start equal. The lane
 starts with 4 store credits, one for each store FIFO entry in the port block.
 
@@ -306,6 +306,8 @@ Load beat before its LOAD micro-op                    the beat is written when i
 Load beat after its LOAD micro-op                     the LOAD marks the register not ready;
                                                       the beat's write makes it ready and
                                                       completes the LOAD
+Load write selected in the cycle its LOAD enters      the beat counts as arrived: the LOAD leaves
+its queue                                             the register ready and completes
 Tag broadcast in the cycle a reader enters its queue  the reader sees the register ready
 Completion credit returned in the cycle a completion  the counter takes both; its value moves
 is sent                                               by zero
@@ -325,8 +327,10 @@ that the top and the four lanes enter and leave reset on the same edge.
 Every ready and valid output of a domain is low from the edge on which its
 first synchronous reset flop asserts until the edge on which the last stage
 of its reset pipeline releases. These outputs are driven by flops and change
-only on rising edges of ``clk``. A transfer that completes before that window
-belongs to the work that the reset discards. No transfer completes inside the
+only on rising edges of ``clk``. A transfer can still complete on the edge on
+which the first synchronous reset flop asserts (the first or second rising
+edge after the reset pin falls). It belongs to the work that the reset
+discards. No transfer completes inside the
 window, and the first transfer after it is taken normally.
 
 A reset of the core domain alone empties the dispatch buffer, the queues, the
@@ -335,6 +339,10 @@ every register and mask tag ready, every mask register to all ones and the
 completion credits to 16. It does not clear the register file, whose
 contents are then unknown until written. AXI4-Lite accesses complete
 normally during it, and the counters don't count.
+
+The AXI4-Lite domain has the same synchronizer, clocked by the 450 MHz clock,
+and its plain flop resets the AXI4-Lite registers directly. Its ready and
+valid outputs are low while that flop is asserted.
 
 A reset of the AXI4-Lite domain alone returns every AXI4-Lite register to its
 reset value and abandons an access in progress. Micro-ops, loads, stores and
