@@ -93,6 +93,8 @@ bits        field             meaning
 25          ``masked``        merge under mask register ``vm``
 28:26       ``vm``            mask register read by a masked micro-op
 31:29       ``md``            mask register written by a compare
+37:32       ``vo``            old destination register: a masked micro-op
+                              takes its masked-off elements from it
 79:64       ``tag``           completion tag, returned on ``cmpl_data``
 ==========  ================  =================================================
 
@@ -131,8 +133,11 @@ op     name         result element e                                        queu
 In the table, a is element e of ``vs1`` and b is element e of ``vs2`` or the
 scalar.
 
-A masked ADD, SUB, SLL, SRL, SRA or MUL writes element e of ``vd`` only where
-mask bit e of ``vm`` is 1. Every other element of ``vd`` keeps its old value.
+A masked ADD, SUB, SLL, SRL, SRA or MUL writes element e of the result into
+``vd`` where mask bit e of ``vm`` is 1, and element e of ``vo`` (the register
+that held the destination's previous value before renaming) where it is 0.
+``vo`` is a third source: the micro-op waits for it like for ``vs1`` and
+``vs2``.
 The ``masked`` bit of a compare, LOAD, STORE or reserved micro-op is ignored.
 
 A compare at width w sets mask bits 0 to 256/w-1 of ``md`` and clears the
@@ -161,8 +166,8 @@ completed. A register is written by exactly one micro-op per allocation.
 Completions are reported in the order of acceptance, at most one a cycle.
 ``cmpl_data`` is the micro-op's ``tag``. A micro-op completes when its result
 is written in all four lanes (a compare when its mask bits have left every
-lane, a STORE when its data has left every lane, a LOAD when its beat is
-written in every lane).
+lane, a STORE when its data has left every lane, a LOAD when its beat has
+been selected for writing in every lane, after which any reader sees it).
 
 The unit holds a credit counter that reset sets to 16. It sends a completion
 only while the counter is above zero, decrements it with each completion and
@@ -196,8 +201,9 @@ STORE's completion may be reported before or after its beat is taken.
 
 The registers are listed below. Addresses are byte addresses, and the low
 two address bits are ignored. An access to an address not listed returns
-SLVERR, reads as zero and writes nothing. Write strobes select the bytes
-written. Every register takes its reset value on ``aresetn`` alone.
+SLVERR, reads as zero and writes nothing. A write to ``ID`` or ``STATUS``
+returns OKAY and writes nothing. Write strobes select the bytes written.
+Bits of ``CTRL`` above bit 0 read as zero. Every register takes its reset value on ``aresetn`` alone.
 
 =======  ===============  ======  ===========  ====================================
 offset   name             access  reset        content
@@ -214,11 +220,13 @@ offset   name             access  reset        content
 =======  ===============  ======  ===========  ====================================
 
 Both counters count core cycles, wrap at 2 to the power 32, and are written
-as a whole by a write with any strobe. ``STATUS`` shows the core domain's
+as a whole by a write with any strobe pattern, all-zero strobes included. ``STALL_COUNT`` counts each stalled
+cycle one core cycle after it occurs. ``STATUS`` shows the core domain's
 state as of two core cycles before the read's data is launched.
 
 The write channel takes the address and the data in either order or
-together, and answers one write at a time. The read channel answers one read
+together, and answers one write at a time. The write takes effect on the AXI
+edge after both are held, and its response is raised on that edge. The read channel answers one read
 at a time. A read takes at most two AXI cycles from address to data when
 ``axi_rready`` is high.
 
@@ -227,7 +235,8 @@ at a time. A read takes at most two AXI cycles from address to data when
 
 The lane partition (module ``vxu_lane``) is placed four times as ``u_lane0``
 to ``u_lane3``. Every lane port except ``clk`` is registered inside the lane
-and faces a register in the lane's port block in the top. All ports lie on
+and faces a register in the lane's port block in the top, except ``clk``
+and the scan ports, which are joined when the chains are stitched. All ports lie on
 the lane's south edge. The lane's ports are listed below.
 
 =====================  =====  =====  ============================================
@@ -250,6 +259,7 @@ port                   dir    width  function
 ``uop_masked``         in     1      masked micro-op
 ``uop_vm``             in     3      mask register read
 ``uop_md``             in     3      mask register written by a compare
+``uop_vo``             in     6      old destination register
 ``uop_scalar``         in     32     scalar bits 31:0
 ``crd_alu``            out    1      one ALU queue entry freed
 ``crd_mul``            out    1      one multiply queue entry freed
@@ -265,7 +275,7 @@ port                   dir    width  function
 ``cmp_tag``            out    3      mask register written
 ``cmp_width``          out    2      element width code of the compare
 ``cmp_bits``           out    8      one bit per element, element 0 in bit 0;
-                                     8, 4 or 2 bits are valid
+                                     8, 4 or 2 bits are valid, the rest 0
 ``msk_valid``          in     1      a mask register was written
 ``msk_tag``            in     3      its tag
 ``msk_bits``           in     14     this lane's slices: bits 7:0 are mask
@@ -299,6 +309,9 @@ Two compares on one mask tag                          they execute in program or
                                                       lane; the second waits until the first
                                                       has been broadcast, and readers see the
                                                       mask of the latest compare before them
+Compares on different mask tags                       a lane may send their bits out of
+                                                      program order; the mask unit gathers by
+                                                      tag
 Load beat before its LOAD micro-op                    the beat is written when it arrives and
                                                       the register is marked arrived; the LOAD
                                                       then leaves the register ready and
@@ -354,6 +367,6 @@ completions continue unchanged.
 In shift mode (``scan_en`` high, ``clk`` at 100 MHz) every scan flop shifts
 by one position per edge and every clock gate is open. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15 pass through lane c/4 and end
-in a flop of that lane's port block. The reset synchronizers are not on any
-chain. Each ASAP7 scan flop has only an inverted output, so each chain's
+in a flop of that lane's port block, and chains 16 to 19 also end in a top
+flop. The reset synchronizers are not on any chain. Each ASAP7 scan flop has only an inverted output, so each chain's
 polarity is set by its number of flops and is given with the netlist.

@@ -86,18 +86,12 @@ module vxu_axi_regs (
   end
 
   // aclken phase check
-  // The check is armed by the first high aclken after an AXI reset, so
-  // neither start-up nor a reset in mid-run can trip it.
-  reg aclken_q;
-  reg aclken_seen_q;
-
-  always @(posedge clk) begin
-    aclken_q      <= aclken;
-    aclken_seen_q <= reset_n_q & (aclken_seen_q | aclken_q);
-    if (aclken_seen_q) begin
-      assert (aclken != aclken_q);
-    end
-  end
+  // The check is held off by the aresetn pin rather than by a flop, so
+  // flops that power up at random cannot trip it. The pin is only sampled
+  // here, so the lint rule on a reset used both ways is waived.
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!aresetn) aclken != $past(aclken));
+  // verilator lint_on SYNCASYNCNET
 
   // ==========================================================================
   // Write channel
@@ -106,7 +100,7 @@ module vxu_axi_regs (
   reg        aw_held_q;
   reg        w_held_q;
   reg        bvalid_q;
-  reg [1:0]  bresp_q;
+  reg        bresp_error_q;
   reg [9:0]  awindex_q;
   reg [31:0] wdata_q;
   reg [3:0]  wstrb_q;
@@ -133,10 +127,10 @@ module vxu_axi_regs (
 
   always @(posedge axi_clk) begin
     if (!reset_n_q) begin
-      aw_held_q <= 1'b0;
-      w_held_q  <= 1'b0;
-      bvalid_q  <= 1'b0;
-      bresp_q   <= RESP_OKAY;
+      aw_held_q     <= 1'b0;
+      w_held_q      <= 1'b0;
+      bvalid_q      <= 1'b0;
+      bresp_error_q <= 1'b0;
     end else begin
       if (aw_take) begin
         aw_held_q <= 1'b1;
@@ -151,8 +145,8 @@ module vxu_axi_regs (
       end
 
       if (write_apply) begin
-        bvalid_q <= 1'b1;
-        bresp_q  <= write_known ? RESP_OKAY : RESP_SLVERR;
+        bvalid_q      <= 1'b1;
+        bresp_error_q <= ~write_known;
       end else if (b_take) begin
         bvalid_q <= 1'b0;
       end
@@ -162,7 +156,7 @@ module vxu_axi_regs (
   assign axi_awready = ports_open & ~aw_held_q;
   assign axi_wready  = ports_open & ~w_held_q;
   assign axi_bvalid  = ports_open & bvalid_q;
-  assign axi_bresp   = bresp_q;
+  assign axi_bresp   = bresp_error_q ? RESP_SLVERR : RESP_OKAY;
 
   // ==========================================================================
   // Registers
@@ -231,7 +225,7 @@ module vxu_axi_regs (
 
   reg        rvalid_q;
   reg [31:0] rdata_q;
-  reg [1:0]  rresp_q;
+  reg        rresp_error_q;
 
   wire ar_take = axi_arvalid & axi_arready;
   wire r_take  = rvalid_q & axi_rready;
@@ -261,13 +255,13 @@ module vxu_axi_regs (
   // Read data is reset as well, to keep the bus free of unknowns after reset
   always @(posedge axi_clk) begin
     if (!reset_n_q) begin
-      rvalid_q <= 1'b0;
-      rdata_q  <= 32'd0;
-      rresp_q  <= RESP_OKAY;
+      rvalid_q      <= 1'b0;
+      rdata_q       <= 32'd0;
+      rresp_error_q <= 1'b0;
     end else if (ar_take) begin
-      rvalid_q <= 1'b1;
-      rdata_q  <= read_value;
-      rresp_q  <= read_known ? RESP_OKAY : RESP_SLVERR;
+      rvalid_q      <= 1'b1;
+      rdata_q       <= read_value;
+      rresp_error_q <= ~read_known;
     end else if (r_take) begin
       rvalid_q <= 1'b0;
     end
@@ -276,6 +270,6 @@ module vxu_axi_regs (
   assign axi_arready = ports_open & ~rvalid_q;
   assign axi_rvalid  = ports_open & rvalid_q;
   assign axi_rdata   = rdata_q;
-  assign axi_rresp   = rresp_q;
+  assign axi_rresp   = rresp_error_q ? RESP_SLVERR : RESP_OKAY;
 
 endmodule

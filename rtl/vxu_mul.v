@@ -37,6 +37,7 @@ module vxu_mul (
     end
   end
 
+  // No new multiply in the second pass
   always @(posedge clk) begin
     if (rst_n && second_pass) begin
       assert (!in_valid);
