@@ -1,0 +1,46 @@
+# ============================================================================
+# cts.tcl : clock tree of a placed level
+# ============================================================================
+
+set stage_start [clock seconds]
+source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/settings.tcl
+source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/backend.tcl
+set stage_db $::env(FLOW_OUT)/placed.odb
+source $::env(FLOW_DIR)/common/corners.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew
+report_cts -out_file $::env(FLOW_OUT)/reports/cts.rpt
+
+# ----------------------------------------------------------------------------
+# Constraints against the tree
+# ----------------------------------------------------------------------------
+
+# The port budgets were set against the ideal clock. Read again with the tree
+# marked as built, they count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Legal placement of the tree
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set stage cts
+set stage_lines {}
+source $::env(FLOW_DIR)/common/stage_report.tcl
+
+write_db  $::env(FLOW_OUT)/cts.odb
+write_def $::env(FLOW_OUT)/cts.def

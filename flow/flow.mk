@@ -1,0 +1,187 @@
+# ============================================================================
+# flow.mk : floorplan, placement and views of both levels
+# ============================================================================
+
+FLOW_THREADS ?= 4
+FLOW_VTS     ?= $(SYNTH_VT)
+OPENROAD     ?= openroad
+
+LANE_OUT     := $(BUILD)/lane
+VXU_OUT      := $(BUILD)/vxu
+FLOW_COMMON  := $(filter-out flow/common/picture.tcl flow/common/route_trial.tcl,$(sort $(wildcard flow/common/*.tcl)))
+SDC_SOURCED  := /opt/signoff/sdc.tcl
+
+export FLOW_DIR      := $(abspath flow)
+export FLOW_PLATFORM := $(PLATFORM_DIR)
+export FLOW_THREADS
+export FLOW_VTS
+
+# A stage runs its script with the level's environment and keeps the log. On
+# a failure the log's tail is shown, and on success the stage's summary.
+define flow_run
+	@mkdir -p $(2)/logs
+	env $(3) $(PNR) $(1) > $(2)/logs/$(4).log 2>&1 \
+	  || { tail -40 $(2)/logs/$(4).log; exit 1; }
+	@cat $(2)/reports/$(4).summary 2>/dev/null || true
+endef
+
+define flow_picture
+	env QT_QPA_PLATFORM=offscreen FLOW_BLOCK_LEFS="$(3)" FLOW_PICTURE_DEF=$(1) \
+	  FLOW_PICTURE_PNG=$(2) FLOW_PICTURE_WIDTH=$(4) \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Lane partition
+# ----------------------------------------------------------------------------
+
+LANE_ENV = FLOW_TOP=vxu_lane FLOW_OUT=$(abspath $(LANE_OUT)) \
+           FLOW_NETLIST=$(abspath $(LANE_NETLIST)) \
+           FLOW_SDC=$(abspath constraints/lane_func.sdc) \
+           FLOW_BLOCK_LEFS= FLOW_BLOCK_LIBS=
+
+LANE_FLOORPLAN_INPUTS := $(LANE_NETLIST) constraints/lane_func.sdc $(SDC_SOURCED) \
+                         $(FLOW_COMMON) flow/lane/settings.tcl flow/lane/floorplan.tcl \
+                         flow/lane/pdn.tcl
+
+.PHONY: floorplan-lane place-lane picture-lane views-lane
+
+floorplan-lane: $(LANE_OUT)/floorplan.odb
+place-lane: $(LANE_OUT)/placed.odb
+picture-lane: $(LANE_OUT)/placed.png
+views-lane: $(LANE_OUT)/views/vxu_lane.lef $(foreach corner,slow typ fast,$(LANE_OUT)/views/vxu_lane_$(corner).lib)
+
+$(STAMPS)/floorplan-lane.sha: $(LANE_NETLIST) FORCE
+	$(call write_stamp,$(LANE_FLOORPLAN_INPUTS),$(PLATFORM_DIR) $(FLOW_VTS) $(PNR))
+
+$(LANE_OUT)/floorplan.odb: $(STAMPS)/floorplan-lane.sha
+	$(call flow_run,flow/lane/floorplan.tcl,$(LANE_OUT),$(LANE_ENV),floorplan)
+
+$(STAMPS)/place-lane.sha: $(STAMPS)/floorplan-lane.sha FORCE
+	$(call write_stamp,$(STAMPS)/floorplan-lane.sha flow/lane/place.tcl flow/common/scan_stitch.tcl,)
+
+$(LANE_OUT)/placed.odb $(LANE_OUT)/placed.def $(LANE_OUT)/placed.v &: \
+    $(STAMPS)/place-lane.sha $(LANE_OUT)/floorplan.odb
+	$(call flow_run,flow/lane/place.tcl,$(LANE_OUT),$(LANE_ENV),placed)
+
+$(LANE_OUT)/placed.png: $(LANE_OUT)/placed.def flow/common/picture.tcl
+	$(call flow_picture,$(abspath $<),$(abspath $@),,500)
+
+# Views for the top
+# Each timing view is written in a session of its own corner, from the
+# constraints without their driving cell, which would otherwise be counted
+# into every arc of the view.
+LANE_VIEW_SDC := $(LANE_OUT)/views/vxu_lane_views.sdc
+
+$(LANE_VIEW_SDC): constraints/lane_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# The slow session also writes the abstract.
+$(LANE_OUT)/views/vxu_lane_slow.lib $(LANE_OUT)/views/vxu_lane.lef &: \
+    $(LANE_OUT)/placed.odb $(LANE_VIEW_SDC) flow/lane/views.tcl
+	$(call flow_run,flow/lane/views.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_CORNER=slow \
+	  FLOW_SDC=$(abspath $(LANE_VIEW_SDC)),views_slow)
+
+$(LANE_OUT)/views/vxu_lane_%.lib: $(LANE_OUT)/placed.odb $(LANE_VIEW_SDC) flow/lane/views.tcl
+	$(call flow_run,flow/lane/views.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_CORNER=$* \
+	  FLOW_SDC=$(abspath $(LANE_VIEW_SDC)),views_$*)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+LANE_LEF := $(LANE_OUT)/views/vxu_lane.lef
+
+VXU_ENV = FLOW_TOP=vxu FLOW_OUT=$(abspath $(VXU_OUT)) \
+          FLOW_NETLIST=$(abspath $(VXU_NETLIST)) \
+          FLOW_SDC=$(abspath constraints/vxu_func.sdc) \
+          FLOW_BLOCK_LEFS=$(abspath $(LANE_LEF)) FLOW_BLOCK_LIBS=$(abspath $(LANE_LIB))
+
+VXU_FLOORPLAN_INPUTS := $(VXU_NETLIST) constraints/vxu_func.sdc $(SDC_SOURCED) \
+                        $(LANE_LEF) $(LANE_LIB) $(FLOW_COMMON) flow/vxu/settings.tcl \
+                        flow/vxu/floorplan.tcl flow/vxu/pdn.tcl
+
+.PHONY: floorplan-vxu place-vxu picture-vxu strip-trial
+
+floorplan-vxu: $(VXU_OUT)/floorplan.odb
+place-vxu: $(VXU_OUT)/placed.odb
+picture-vxu: $(VXU_OUT)/placed.png
+
+$(STAMPS)/floorplan-vxu.sha: $(VXU_NETLIST) $(LANE_LEF) $(LANE_LIB) FORCE
+	$(call write_stamp,$(VXU_FLOORPLAN_INPUTS),$(PLATFORM_DIR) $(FLOW_VTS) $(PNR))
+
+$(VXU_OUT)/floorplan.odb: $(STAMPS)/floorplan-vxu.sha
+	$(call flow_run,flow/vxu/floorplan.tcl,$(VXU_OUT),$(VXU_ENV),floorplan)
+
+$(STAMPS)/place-vxu.sha: $(STAMPS)/floorplan-vxu.sha FORCE
+	$(call write_stamp,$(STAMPS)/floorplan-vxu.sha flow/vxu/place.tcl flow/common/scan_stitch.tcl,)
+
+$(VXU_OUT)/placed.odb $(VXU_OUT)/placed.def $(VXU_OUT)/placed.v &: \
+    $(STAMPS)/place-vxu.sha $(VXU_OUT)/floorplan.odb
+	$(call flow_run,flow/vxu/place.tcl,$(VXU_OUT),$(VXU_ENV),placed)
+
+$(VXU_OUT)/placed.png: $(VXU_OUT)/placed.def flow/common/picture.tcl
+	$(call flow_picture,$(abspath $<),$(abspath $@),$(abspath $(LANE_LEF)),900)
+
+# Westmost dispatch buffer macro with its strip logic, routed on its own
+STRIP_OUT := $(BUILD)/pnr-trials/strip
+
+$(STAMPS)/strip-trial.sha: $(STAMPS)/place-vxu.sha FORCE
+	$(call write_stamp,$(STAMPS)/place-vxu.sha flow/vxu/strip_trial.tcl,)
+
+$(STRIP_OUT)/routed.odb: $(STAMPS)/strip-trial.sha $(VXU_OUT)/placed.odb
+	@mkdir -p $(STRIP_OUT)/logs
+	env $(VXU_ENV) FLOW_OUT=$(abspath $(STRIP_OUT)) FLOW_TRIAL_DB=$(abspath $(VXU_OUT)/placed.odb) \
+	  $(PNR) flow/vxu/strip_trial.tcl > $(STRIP_OUT)/logs/routed.log 2>&1 \
+	  || { tail -40 $(STRIP_OUT)/logs/routed.log; exit 1; }
+	@cat $(STRIP_OUT)/strip_trial.summary
+
+strip-trial: $(STRIP_OUT)/routed.odb
+
+# ----------------------------------------------------------------------------
+# Routing trials
+# ----------------------------------------------------------------------------
+
+# A global route of a placed level, with its overflow by layer and its worst
+# windows, before the clock tree. The route is not kept.
+.PHONY: route-trial-lane route-trial-vxu
+
+route-trial-lane: $(LANE_OUT)/reports/route_trial.summary
+route-trial-vxu: $(VXU_OUT)/reports/route_trial.summary
+
+$(LANE_OUT)/reports/route_trial.summary: $(LANE_OUT)/placed.odb flow/common/route_trial.tcl
+	$(call flow_run,flow/common/route_trial.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_LEVEL=lane,route_trial)
+
+$(VXU_OUT)/reports/route_trial.summary: $(VXU_OUT)/placed.odb flow/common/route_trial.tcl
+	$(call flow_run,flow/common/route_trial.tcl,$(VXU_OUT),$(VXU_ENV) FLOW_LEVEL=vxu,route_trial)
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+
+# The check reads a DEF against the level's settings and fails on any miss.
+define flow_check
+	env FLOW_CHECK_DEF=$(abspath $(1)) FLOW_CHECK_LEVEL=$(2) FLOW_BLOCK_LEFS="$(3)" \
+	  $(PNR) flow/check_floorplan.tcl
+endef
+
+.PHONY: check-floorplan-lane check-floorplan-vxu check-floorplan-demo
+
+check-floorplan-lane: $(LANE_OUT)/placed.def
+	$(call flow_check,$<,lane,)
+
+check-floorplan-vxu: $(VXU_OUT)/placed.def
+	$(call flow_check,$<,vxu,$(abspath $(LANE_LEF)))
+
+# The placed lane with its clock pin moved to the north edge must fail.
+check-floorplan-demo: $(LANE_OUT)/placed.def
+	@mkdir -p $(LANE_OUT)/demo
+	awk -v pin=clk -f tests/cases/move_pin_north.awk $< > $(LANE_OUT)/demo/pin_north.def
+	@if $(call flow_check,$(LANE_OUT)/demo/pin_north.def,lane,) \
+	    > $(LANE_OUT)/demo/check.log 2>&1; then \
+	  echo "the floorplan check passed a clock pin on the north edge"; exit 1; \
+	fi
+	@grep 'FLOW-CHECK' $(LANE_OUT)/demo/check.log
+	@echo "the floorplan check failed the moved pin, as it must"

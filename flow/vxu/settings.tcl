@@ -1,0 +1,187 @@
+# ============================================================================
+# settings.tcl : top level settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline
+# Four lanes stand in a row along the north edge of the core, with channels
+# between them and an edge all round. The strip under them holds the top's
+# own cells and the dispatch buffer macros, which stand upright at its west
+# end. It is a macro's height tall, with the halo and a dozen rows above it
+# for the registers under lane 0's pins:
+#   lane grid              lane pins on M3 and M5 tracks           0.144 um
+#   lanes and channels     4 x 92.340 + 3 x 6.012                387.396 um
+#   edges                  75 sites or 15 rows, lane 0 on grid     4.050 um
+#   macros                 on the M4 grid, 0.030 um above the edge 33.630 um
+#   halo to a row, 12 rows 1.200 + 3.240                           4.440 um
+#   strip                  141 rows                               38.070 um
+#   die                    395.658 x 157.950 um (lane 111.78 um)    2.50 : 1
+# The top's own area is the core less the lanes and the channels. Its
+# content, the cells with the scan flops swapped in and the three macros,
+# fills less than a fifth of it:
+#   own area                                                    14,772 um2
+#   content                1,865.5 + 842.7                        2,708 um2
+#   utilization            2,708 / 14,772                           18.3 %
+# At 52 % the strip would be 2,708 / 0.52 / 387.4 = 13.4 um tall, less than
+# half an upright macro, so the top misses its utilization target.
+set partition_master       vxu_lane
+set partition_pattern      {u_lane(\d+)}
+set lane_grid              0.144
+set channel_width          6.0
+set edge_sites             75
+set edge_rows              15
+set strip_rows             141
+
+# Dispatch buffer macros
+# The copies stand upright and flush with the south edge of the core, west to
+# east in this order, after a band for the dispatch input registers. The copy
+# of micro-op bits 127:64 faces west to those registers and to the
+# completion merge, which reads it. The copies of bits 63:0 and of the scalar
+# face each other across the steering, which reads both. Every pin edge looks
+# onto a channel without rows.
+set macro_master           fakeregfile_128x64
+set macro_plan {
+  u_dispatch_buffer.u_uop_high.*  R0
+  u_dispatch_buffer.u_uop_low.*   MY
+  u_dispatch_buffer.u_scalar.*    R0
+}
+set macro_halo             1.08
+set pin_channel            2.16
+
+# The bands are 240 sites wide. Their regions then take about three quarters
+# of a macro's height at the region density (187 and 201 um2 of cells), and
+# leave the rows above to the macros' clock gates and the logic between them.
+set dispatch_width         12.96
+set steering_width         12.96
+
+# The macros' pins lie 0.060 um above a multiple of 0.144 um in the master,
+# and M4 tracks 0.012 um above a multiple of 0.048 um, so the macros stand on
+# a multiple of 0.048 um.
+set macro_y_grid           0.048
+
+# Placement regions
+# The dispatch band holds the input registers, the completion tag read-ahead
+# and the completion merge, the steering band the steering and its
+# read-ahead. Each port block stands under its lane, lane 0's partly over the
+# macros, the mask unit at the centre between lanes 1 and 2 and the AXI4-Lite
+# registers at the east end. A cell joins the first region whose patterns
+# match its name. The clock gates of the macro wrappers join none, so that
+# they can sit at the macros' clock pins.
+set region_patterns {
+  steering   {u_steering.* u_dispatch_buffer.u_steer_ahead.*}
+  dispatch   {u_dispatch_buffer.* u_completion_merge.*}
+  mask_unit  {u_mask_unit.*}
+  axi        {u_axi.*}
+}
+set region_free_patterns  {u_dispatch_buffer.u_uop_high.* u_dispatch_buffer.u_uop_low.* u_dispatch_buffer.u_scalar.*}
+set port_block_pattern     {u_port(\d+)}
+set mask_unit_width        32.0
+set east_width             24.0
+set region_density         0.6
+set region_min_rows        4
+
+# Pins
+# Dispatch and completion enter on the west edge and the AXI4-Lite group on
+# the east edge, both within the strip's height. Load and store data slices,
+# and the lane chains' scan ports, lie under their lanes on the south edge.
+# The clock sits at the centre of the south edge with the shared load and
+# store controls, the resets and the top's own chains.
+set side_pin_layers        {M4 M6}
+set south_pin_layers       {M5 M7}
+set west_pins              {disp_valid disp_ready disp_uop disp_scalar cmpl_valid cmpl_data cmpl_credit}
+set east_pins              {axi_}
+set centre_pins            {ld_valid ld_ready ld_preg st_valid st_ready rst_n aresetn scan_en}
+set lane_slice_pins        {ld_data scan_in scan_out st_data}
+set lane_slice_bits        {64 4 4 64}
+set east_end_pins          {aclken}
+set pin_edge_margin        1.0
+
+# Own area
+# The lanes and the channels between them are not the top's own area.
+set partition_masters      [list $partition_master]
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Cut pitches keep the stacked via cuts of M6 to M7 and M8 to M9 at the
+# spacing that the sign-off deck wants, which is wider than the LEF's.
+set rail_width             0.018
+set m5_strap_width         0.12
+set m5_strap_pitch         10.8
+set m6_strap_width         0.288
+set m6_strap_pitch         4.32
+set m7_strap_width         0.544
+set m7_strap_pitch         10.8
+set m8_strap_width         1.6
+set m8_strap_pitch         21.6
+set m9_strap_width         1.6
+set m9_strap_pitch         21.6
+set m6_m7_cut_pitch        0.078
+set m8_m9_cut_pitch        0.114
+set macro_m5_pitch         4.32
+set macro_pdn_halo         0.5
+set supply_pin_layer       M9
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master             TAPCELL_ASAP7_75t_R
+set tap_distance           25
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+
+set scan_enable_port       scan_en
+set scan_tie_master        TIELOx1_ASAP7_75t_R
+set reset_sync_module      vxu_reset_sync
+set reset_sync_patterns    {u_rst_sync.* *.u_reset_sync.*}
+
+# The chain-end flops stay plain, because each takes its chain's last bit on
+# D in shift mode too.
+set scan_plain_patterns    {u_port*.scan_tail_q* scan_tail_q*}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The lanes' chains 0 to 15 pass through the lanes alone. The top's own
+# chains are 16 to 19, and chain 16 + i ends in scan_tail_q[i], which drives
+# its scan output.
+set scan_chain_input       scan_in
+set scan_chain_output      scan_out
+set scan_chain_bits        {16 17 18 19}
+set scan_chain_end_flop    scan_tail_q
+set scan_row_height        2.16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density          0.60
+set setup_margin           0
+
+# ----------------------------------------------------------------------------
+# Routing trial
+# ----------------------------------------------------------------------------
+
+# Window kept east of the westmost dispatch buffer macro
+set trial_margin           2.0
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set timing_loops           {}
