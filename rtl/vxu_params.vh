@@ -3,7 +3,7 @@
 // ============================================================================
 
 // Issue queue entries per queue and lane (16 to 28)
-`define VXU_IQ_ENTRIES 21
+`define VXU_IQ_ENTRIES 20
 
 // Load buffer entries per lane
 `define VXU_LOAD_ENTRIES 8
