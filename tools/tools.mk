@@ -24,6 +24,13 @@ PNR             := laypnr -no_init -no_splash -exit -threads $(THREADS)
 # Simulation
 # ----------------------------------------------------------------------------
 SIM             := poppy sim --threads $(THREADS)
+SIM_TOP         := --top
+SIM_INCLUDE     := -I
+SIM_DEFINE      := -D
+SIM_FILES       := -f
+
+# Netlists run in zero delay, from X, with the kit's cell models
+SIM_GATES       := -nospecify
 
 # ----------------------------------------------------------------------------
 # Equivalence
