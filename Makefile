@@ -62,6 +62,7 @@ LANE_LIB     := $(BUILD)/lane/views/vxu_lane_slow.lib
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 # Lane results in CI
 LANE_CI_NETLIST := $(LANE_OUT)/placed.v

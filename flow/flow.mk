@@ -2,16 +2,20 @@
 # flow.mk : floorplan, placement and views of both levels
 # ============================================================================
 
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_VTS     ?= $(SYNTH_VT)
 OPENROAD     ?= openroad
 
 LANE_OUT     := $(BUILD)/lane
 VXU_OUT      := $(BUILD)/vxu
-FLOW_COMMON  := $(filter-out flow/common/picture.tcl flow/common/route_trial.tcl,$(sort $(wildcard flow/common/*.tcl)))
+FLOW_COMMON  := $(addprefix flow/common/,checks.tcl reports.tcl scan_stitch.tcl scan_swap.tcl \
+                  setup.tcl tap.tcl)
+ROUTE_COMMON := $(addprefix flow/common/,corners.tcl stage_report.tcl) tools/flow_hook.tcl
 SDC_SOURCED  := /opt/signoff/sdc.tcl
+KLAYOUT      ?= klayout
 
 export FLOW_DIR      := $(abspath flow)
+export FLOW_HOOK     := $(abspath tools/flow_hook.tcl)
 export FLOW_PLATFORM := $(PLATFORM_DIR)
 export FLOW_THREADS
 export FLOW_VTS
@@ -69,22 +73,23 @@ $(LANE_OUT)/placed.png: $(LANE_OUT)/placed.def flow/common/picture.tcl
 	$(call flow_picture,$(abspath $<),$(abspath $@),,500)
 
 # Views for the top
-# Each timing view is written in a session of its own corner, from the
-# constraints without their driving cell, which would otherwise be counted
-# into every arc of the view.
-LANE_VIEW_SDC := $(LANE_OUT)/views/vxu_lane_views.sdc
+# Each timing view is written from the final lane in a session of its own
+# corner, from the constraints without their driving cell, which would
+# otherwise be counted into every arc of the view.
+LANE_VIEW_SDC    := $(LANE_OUT)/views/vxu_lane_views.sdc
+LANE_VIEW_INPUTS := $(LANE_OUT)/final/vxu_lane.odb $(LANE_OUT)/routed.spef $(LANE_VIEW_SDC) \
+                    flow/lane/views.tcl
 
 $(LANE_VIEW_SDC): constraints/lane_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 # The slow session also writes the abstract.
-$(LANE_OUT)/views/vxu_lane_slow.lib $(LANE_OUT)/views/vxu_lane.lef &: \
-    $(LANE_OUT)/placed.odb $(LANE_VIEW_SDC) flow/lane/views.tcl
+$(LANE_OUT)/views/vxu_lane_slow.lib $(LANE_OUT)/views/vxu_lane.lef &: $(LANE_VIEW_INPUTS)
 	$(call flow_run,flow/lane/views.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_CORNER=slow \
 	  FLOW_SDC=$(abspath $(LANE_VIEW_SDC)),views_slow)
 
-$(LANE_OUT)/views/vxu_lane_%.lib: $(LANE_OUT)/placed.odb $(LANE_VIEW_SDC) flow/lane/views.tcl
+$(LANE_OUT)/views/vxu_lane_%.lib: $(LANE_VIEW_INPUTS)
 	$(call flow_run,flow/lane/views.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_CORNER=$* \
 	  FLOW_SDC=$(abspath $(LANE_VIEW_SDC)),views_$*)
 
@@ -139,6 +144,89 @@ $(STRIP_OUT)/routed.odb: $(STAMPS)/strip-trial.sha $(VXU_OUT)/placed.odb
 	@cat $(STRIP_OUT)/strip_trial.summary
 
 strip-trial: $(STRIP_OUT)/routed.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+
+# Stages of each level in order: target, script, database written. Every
+# stage reads the database of the one before it, placed.odb for the first,
+# and keeps its own content stamp, so a changed script redoes its stage and
+# those after it.
+ROUTE_STAGES := cts:cts:cts repair:repair:repaired groute:groute:groute \
+                fill:fill:filled droute:droute:routed
+
+# Rules of one stage: level, upper-case level, target, script, database
+# written, and the target and database of the stage before
+define route_stage
+$(STAMPS)/$(3)-$(1).sha: $(STAMPS)/$(6)-$(1).sha FORCE
+	$$(call write_stamp,$(STAMPS)/$(6)-$(1).sha flow/common/$(4).tcl $(ROUTE_COMMON) flow/$(1)/backend.tcl,$$(FLOW_VTS))
+
+$$($(2)_OUT)/$(5).odb: $(STAMPS)/$(3)-$(1).sha $$($(2)_OUT)/$(7).odb
+	$$(call flow_run,flow/common/$(4).tcl,$$($(2)_OUT),$$($(2)_ENV) FLOW_LEVEL=$(1),$(5))
+
+.PHONY: $(3)-$(1)
+$(3)-$(1): $$($(2)_OUT)/$(5).odb
+endef
+
+# Stage rules of one level, chained from its placement
+define route_level
+$(eval previous_stage := place)
+$(eval previous_db := placed)
+$(foreach entry,$(ROUTE_STAGES),$(eval fields := $(subst :, ,$(entry)))\
+  $(eval $(call route_stage,$(1),$(2),$(word 1,$(fields)),$(word 2,$(fields)),$(word 3,$(fields)),$(previous_stage),$(previous_db)))\
+  $(eval previous_stage := $(word 1,$(fields)))\
+  $(eval previous_db := $(word 3,$(fields))))
+endef
+
+$(eval $(call route_level,lane,LANE))
+$(eval $(call route_level,vxu,VXU))
+
+# The detailed route also writes the extracted wires.
+$(LANE_OUT)/routed.spef: $(LANE_OUT)/routed.odb
+$(VXU_OUT)/routed.spef: $(VXU_OUT)/routed.odb
+
+# Final DEF, netlist and timing on extracted wires
+$(STAMPS)/final-lane.sha: $(STAMPS)/droute-lane.sha FORCE
+	$(call write_stamp,$(STAMPS)/droute-lane.sha flow/common/final.tcl $(ROUTE_COMMON) flow/lane/backend.tcl,$(FLOW_VTS))
+
+$(LANE_OUT)/final/vxu_lane.odb $(LANE_OUT)/final/vxu_lane.def $(LANE_OUT)/final/vxu_lane.v &: \
+    $(STAMPS)/final-lane.sha $(LANE_OUT)/routed.odb
+	$(call flow_run,flow/common/final.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_LEVEL=lane,final)
+
+$(STAMPS)/final-vxu.sha: $(STAMPS)/droute-vxu.sha FORCE
+	$(call write_stamp,$(STAMPS)/droute-vxu.sha flow/common/final.tcl $(ROUTE_COMMON) flow/vxu/backend.tcl,$(FLOW_VTS))
+
+$(VXU_OUT)/final/vxu.odb $(VXU_OUT)/final/vxu.def $(VXU_OUT)/final/vxu.v &: \
+    $(STAMPS)/final-vxu.sha $(VXU_OUT)/routed.odb
+	$(call flow_run,flow/common/final.tcl,$(VXU_OUT),$(VXU_ENV) FLOW_LEVEL=vxu,final)
+
+# GDS
+# The cells take the kit's layouts, the top's lanes the final lane GDS, and
+# the register file macros, which have none, stay empty.
+define flow_gds
+	env FLOW_GDS_DEF=$(abspath $(1)) FLOW_GDS_OUT=$(abspath $(2)) FLOW_TOP=$(3) \
+	  FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_BLOCK_LEFS="$(4)" FLOW_BLOCK_GDS="$(5)" \
+	  $(KLAYOUT) -zz -r flow/common/gds.py > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	@tail -1 $(2).log
+endef
+
+$(LANE_OUT)/final/vxu_lane.gds: $(LANE_OUT)/final/vxu_lane.def flow/common/gds.py
+	$(call flow_gds,$<,$@,vxu_lane,,)
+
+$(VXU_OUT)/final/vxu.gds: $(VXU_OUT)/final/vxu.def $(LANE_OUT)/final/vxu_lane.gds $(LANE_LEF) flow/common/gds.py
+	$(call flow_gds,$<,$@,vxu,$(abspath $(LANE_LEF)),$(abspath $(LANE_OUT)/final/vxu_lane.gds))
+
+# Pictures of the final layouts
+$(LANE_OUT)/final.png: $(LANE_OUT)/final/vxu_lane.def flow/common/picture.tcl
+	$(call flow_picture,$(abspath $<),$(abspath $@),,500)
+
+$(VXU_OUT)/final.png: $(VXU_OUT)/final/vxu.def flow/common/picture.tcl
+	$(call flow_picture,$(abspath $<),$(abspath $@),$(abspath $(LANE_LEF)),900)
+
+.PHONY: final-lane final-vxu
+final-lane: $(addprefix $(LANE_OUT)/final/vxu_lane,.def .gds .v) $(LANE_OUT)/final.png
+final-vxu: $(addprefix $(VXU_OUT)/final/vxu,.def .gds .v) $(VXU_OUT)/final.png
 
 # ----------------------------------------------------------------------------
 # Routing trials

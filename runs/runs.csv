@@ -5,3 +5,6 @@ strip_trial_1,2026-12-20,vxu,pin access (window),,,,,not routed,,,turned macro 2
 strip_trial_2,2026-12-20,vxu,detailed route (window),,,,,168,,,turned macro on the M4 and M5 grid; all violations at the pin row
 lane_place_1,2026-12-20,lane,global route trial,57.2,0.0,-9.8,0,not run,4838.9,53.9,21 queue entries; core 92.340 x 111.240 um; select +114.4 ps; EX +118.8 ps
 vxu_place_1,2026-12-20,vxu,global route trial,61.9,0.0,6.3,0,not run,2035.8,19.5,upright macros in a 38.07 um strip; utilization target of 52 % missed
+lane_route_1,2026-12-20,lane,GDS and views,57.5,0.0,7.2,0,0,5050.0,57.7,20 queue entries; copy B 0.080 um under copy A; insertion 202.5 to 221.4 ps and skew 19.0 ps at SS; sign-off setup 69.2 ps and FF hold 7.0 ps
+vxu_route_0,2026-12-20,vxu,detailed route,,,,0,423,,,channels of 2.16 um; shorts at the scalar copy's pins and on M6 beside the low and scalar copies
+vxu_route_1,2026-12-20,vxu,GDS,106.2,0.0,8.0,0,0,2249.6,21.2,channels of 4.32 um; scalar copy on the M5 phase of the high copy; a fifth of the tracks held back; own sinks -5.0 to +14.5 ps from the lanes' mean

@@ -1,5 +1,5 @@
 # ============================================================================
-# corners.tcl : saved stage timed at the slow and fast corners
+# corners.tcl : saved stage with its timing corners loaded
 # ============================================================================
 
 set_thread_count $::env(FLOW_THREADS)

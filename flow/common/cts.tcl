@@ -12,9 +12,12 @@ source $::env(FLOW_DIR)/common/corners.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Options of the router's own, such as a bound on skew, come from the hook.
+set clock_tree_options {}
+source $::env(FLOW_HOOK)
+
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 report_cts -out_file $::env(FLOW_OUT)/reports/cts.rpt
 
 # ----------------------------------------------------------------------------

@@ -11,29 +11,29 @@ source $::env(FLOW_DIR)/common/corners.tcl
 
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
+file delete -force $reports/droute.drc.rpt
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/droute.drc.rpt \
-  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_time_limit $route_time_limit -verbose 1
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
 # ----------------------------------------------------------------------------
 # Router violations and wire length
 # ----------------------------------------------------------------------------
 
+# The router writes its report even when it is empty, so a missing report
+# stops the stage.
 set violations 0
-if {[file exists $reports/droute.drc.rpt]} {
-  set handle [open $reports/droute.drc.rpt]
-  while {[gets $handle line] >= 0} {
-    if {[string match "*violation type:*" $line]} {
-      incr violations
-    }
+set handle [open $reports/droute.drc.rpt]
+while {[gets $handle line] >= 0} {
+  if {[string match "*violation type:*" $line]} {
+    incr violations
   }
-  close $handle
 }
+close $handle
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -16,8 +16,12 @@ file mkdir $reports
 # Route
 # ----------------------------------------------------------------------------
 
-# The route must end without overflow, or the stage stops here. The router's
-# table of demand by layer is kept from the log for the summary.
+# A share of each layer's tracks is held back from the global route, so that
+# its demand is one the detailed route can meet. Without it the top's
+# detailed route left over 400 violations where wires crossing the dispatch
+# buffer macros came down beside them. The router's table of demand by layer
+# is kept from the log for the summary.
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_layer_adjustment
 utl::teeStringBegin
 global_route -verbose -congestion_report_file $reports/groute.congestion.rpt
 set route_log [utl::teeStringEnd]
@@ -34,7 +38,31 @@ foreach line [split $route_log \n] {
 if {[llength $stage_lines] == 0} {
   error "global route: the router's table of demand by layer was not found"
 }
-lappend stage_lines [format "%-30s %10d" "global route overflow" $overflow]
+
+# The table counts overflow against the capacity less the share held back.
+# Each congested gcell of the report is also held to its full capacity, and
+# the stage stops if any of them exceeds that.
+set full_overflow 0
+set congested 0
+if {[file exists $reports/groute.congestion.rpt]} {
+  set handle [open $reports/groute.congestion.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage over]} {
+      incr congested
+      set full [expr {int(floor($capacity / (1.0 - $route_layer_adjustment)))}]
+      incr full_overflow [expr {max(0, $usage - $full)}]
+    }
+  }
+  close $handle
+}
+if {$overflow > 0 && $congested == 0} {
+  error "global route: overflow $overflow in the table, but no congested gcell in the report"
+}
+lappend stage_lines [format "%-30s %10d" "overflow, tracks held back" $overflow]
+lappend stage_lines [format "%-30s %10d" "overflow, full capacity" $full_overflow]
+if {$full_overflow > 0} {
+  error "global route: $full_overflow tracks over the full capacity"
+}
 
 # ----------------------------------------------------------------------------
 # Repair on the routes
@@ -43,7 +71,7 @@ lappend stage_lines [format "%-30s %10d" "global route overflow" $overflow]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_tree
+repair_timing -setup -setup_margin $setup_margin_tree -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_tree
 detailed_placement
 check_placement -verbose

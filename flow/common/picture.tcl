@@ -16,13 +16,16 @@ foreach lef $::env(FLOW_BLOCK_LEFS) {
 }
 read_def $::env(FLOW_PICTURE_DEF)
 
-# Single cells turn into noise at this scale and make the file large, so the
-# picture shows the placement density in 2 um bins with the macros and pins.
+# Single cells and signal wires turn into noise at this scale and make the
+# file large, so the picture shows the placement density in 2 um bins with
+# the macros, the pins and, once routed, the clock wires.
 gui::set_heatmap Placement GridX 2
 gui::set_heatmap Placement GridY 2
 save_image -width $::env(FLOW_PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
   -display_option {{Instances/StdCells/*} false} \
+  -display_option {{Instances/Physical/*} false} \
   -display_option {{Heat Maps/Placement Density} true} \
   $::env(FLOW_PICTURE_PNG)

@@ -15,10 +15,15 @@ estimate_parasitics -placement
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, which placement left
+# out where a port met logic directly. The scan enable already has its tree.
+# Setup repair would take the new buffers out again, so it removes none.
+buffer_ports
+
 # Setup is repaired at the slow corner and hold at both, in one session, so
 # that a hold buffer is never paid for with a setup miss at the other corner.
 repair_design
-repair_timing -setup -setup_margin $setup_margin_tree
+repair_timing -setup -setup_margin $setup_margin_tree -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_tree
 
 # ----------------------------------------------------------------------------

@@ -38,13 +38,13 @@ lappend summary [format "%-30s %10.1f %%" "SLVT share" [expr {100.0 * $slvt_cell
 
 # Arrivals are read from the timer's report of each pin, early and late, and
 # counted from the clock port, so the source latency of the constraints is
-# left out. Sinks are the rising-edge registers and every clock pin of a
-# macro or partition.
+# left out. Sinks are the rising-edge registers of every clock, the AXI
+# clock's behind its gate too, and every clock pin of a macro or partition.
 proc pin_arrival {pin corner} {
   sta::redirect_string_begin
   report_arrival -scene $corner -digits 3 $pin
   set text [sta::redirect_string_end]
-  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
     return {}
   }
   list $early $late
@@ -52,7 +52,7 @@ proc pin_arrival {pin corner} {
 
 proc clock_sinks {} {
   set sinks {}
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  foreach pin [all_registers -rise_clock [all_clocks] -edge_triggered -clock_pins] {
     dict set sinks [get_full_name $pin] register
   }
   foreach inst [[ord::get_db_block] getInsts] {
@@ -69,17 +69,33 @@ proc clock_sinks {} {
   return $sinks
 }
 
-# Tree latency inside a partition at one corner, from its timing view
-proc partition_latency {corner} {
+# Tree latency inside a partition at one corner, from its timing view. The
+# view gives it as a table over the slew at the partition's clock pin.
+proc partition_latency {corner slew} {
   set latency {}
   foreach lib $::env(FLOW_BLOCK_LIBS) {
     set handle [open [string map [list _slow.lib _$corner.lib] $lib]]
     set text [read $handle]
     close $handle
     foreach side {min max} {
-      if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-\\d.\]+)\"\\)" \
-              $text -> value]} {
-        error "no ${side}_clock_tree_path in the view of corner $corner"
+      if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \[\{\]\\s*values\\(\"(\[^\"\]+)\"\\)" \
+              $text -> template values]
+          || ![regexp "lu_table_template\\($template\\) \[\{\]\\s*variable_1 : input_net_transition;\\s*index_1\\(\"(\[^\"\]+)\"\\)" \
+              $text -> index]} {
+        error "no ${side}_clock_tree_path table in the view of corner $corner"
+      }
+      set slews  [split $index ,]
+      set values [split $values ,]
+      set value  [lindex $values end]
+      for {set i 1} {$i < [llength $slews]} {incr i} {
+        set low  [lindex $slews [expr {$i - 1}]]
+        set high [lindex $slews $i]
+        if {$slew <= $high} {
+          set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+          set first [lindex $values [expr {$i - 1}]]
+          set value [expr {$first + $share * ([lindex $values $i] - $first)}]
+          break
+        }
       }
       lappend latency $value
     }
@@ -93,6 +109,7 @@ foreach corner $corners {
   set source [lindex [pin_arrival [get_ports clk] $corner] 1]
   set early_times {}
   set late_times  {}
+  set mid_times   {}
   set partition_times {}
   foreach {pin kind} $sinks {
     set times [pin_arrival [get_pins $pin] $corner]
@@ -106,6 +123,7 @@ foreach corner $corners {
     }
     lappend early_times [expr {$early - $source}]
     lappend late_times  [expr {$late - $source}]
+    lappend mid_times   [expr {($early + $late) / 2.0 - $source}]
     lappend clock_lines [format "%-6s %-10s %9.1f %9.1f  %s" $corner $kind \
       [expr {$early - $source}] [expr {$late - $source}] $pin]
   }
@@ -119,26 +137,40 @@ foreach corner $corners {
   lappend summary [format "%-30s %10.1f ps" "skew, $corner" [expr {$late_max - $late_min}]]
 
   # Partition pins: the tree inside each lane is taken from its view, and
-  # the top's own sinks are compared with the mean of the lanes.
+  # the top's own sinks are compared with the mean of the lanes. Both sides
+  # take the midpoint of early and late arrival, as the port budgets do.
+  # Only the slowest and fastest slews are known to the session, so the
+  # typical corner takes the fast one.
   if {[dict size $partition_times] > 0} {
-    lassign [partition_latency $corner] inner_min inner_max
+    set slew_property [expr {$corner eq "slow" ? "slew_max" : "slew_min"}]
+    set slew [get_property [get_pins [lindex [dict keys $partition_times] 0]] $slew_property]
+    lassign [partition_latency $corner $slew] inner_min inner_max
     set inner [expr {($inner_min + $inner_max) / 2.0}]
-    set lane_means  {}
-    set lane_latest {}
+    set lane_means    {}
+    set lane_latest   {}
+    set lane_earliest {}
     dict for {pin times} $partition_times {
-      set late [lindex $times 1]
-      lappend lane_means  [expr {$late + $inner}]
-      lappend lane_latest [expr {$late + $inner_max}]
+      lassign $times early late
+      lappend lane_means    [expr {($early + $late) / 2.0 + $inner}]
+      lappend lane_latest   [expr {$late + $inner_max}]
+      lappend lane_earliest [expr {$late + $inner_min}]
       lappend summary [format "%-30s %10.1f ps" "pin $pin, $corner" $late]
       lappend clock_lines [format "%-6s %-10s %9.1f %9.1f  %s" $corner partition {*}$times $pin]
     }
     set mean [expr {[tcl::mathop::+ {*}$lane_means] / [llength $lane_means]}]
     lappend summary [format "%-30s %10.1f ps" "lane inner latency, $corner" $inner]
     lappend summary [format "%-30s %10.1f ps" "lanes' mean arrival, $corner" $mean]
-    lappend summary [format "%-30s %+10.1f ps" "own sinks from mean, $corner" [expr {$late_min - $mean}]]
-    lappend summary [format "%-30s %+10.1f ps" "own sinks to mean, $corner" [expr {$late_max - $mean}]]
-    lappend summary [format "%-30s %10.1f ps" "latest sink, $corner" \
-      [expr {max($late_max, [tcl::mathfunc::max {*}$lane_latest])}]]
+    lappend summary [format "%-30s %+10.1f ps" "own sinks from mean, $corner" \
+      [expr {[tcl::mathfunc::min {*}$mid_times] - $mean}]]
+    lappend summary [format "%-30s %+10.1f ps" "own sinks to mean, $corner" \
+      [expr {[tcl::mathfunc::max {*}$mid_times] - $mean}]]
+    set latest   [expr {max($late_max, [tcl::mathfunc::max {*}$lane_latest])}]
+    set earliest [expr {min($late_min, [tcl::mathfunc::min {*}$lane_earliest])}]
+    lappend summary [format "%-30s %10.1f ps" "latest sink, $corner" $latest]
+
+    # The lanes' earliest sink takes the early tree latency of the view
+    # against late arrivals elsewhere, so this skew is an upper bound.
+    lappend summary [format "%-30s %10.1f ps" "skew across levels, $corner" [expr {$latest - $earliest}]]
   }
 }
 
@@ -171,7 +203,7 @@ report_clock_skew > $reports/$stage.clock_skew.rpt
 # ----------------------------------------------------------------------------
 
 lappend summary {*}$stage_lines
-lappend summary [format "%-30s %10.1f min" runtime [expr {([clock seconds] - $stage_start) / 60.0}]]
+lappend summary [format "%-30s %10d s" runtime [expr {[clock seconds] - $stage_start}]]
 
 set handle [open $reports/$stage.summary w]
 foreach line $summary {

@@ -28,7 +28,7 @@ set hold_margin_tree       6
 
 set route_bottom_layer     M2
 set route_top_layer        M6
-set route_time_limit       3600
+set route_layer_adjustment 0.20
 
 # ----------------------------------------------------------------------------
 # Fill

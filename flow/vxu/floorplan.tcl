@@ -108,7 +108,13 @@ set high_x      [expr {$dispatch_x1 + $channel}]
 set low_x       [expr {$high_x + $macro_width}]
 set steering_x0 [expr {$low_x + $macro_width + $channel}]
 set steering_x1 [expr {$steering_x0 + round($steering_width * $dbu)}]
-set scalar_x    [expr {$steering_x1 + $channel}]
+
+# The scalar copy faces west like the high copy and takes the same phase on
+# the M5 tracks, which widens its channel by up to a track. Off that phase
+# the router reached its pins from an M5 track inside the macro, and each
+# via's M4 landing met the macro's supply stripes 24 nm behind the pin.
+set m5_pitch    [[[ord::get_db_tech] findLayer M5] getPitchX]
+set scalar_x    [expr {$high_x + ($steering_x1 + $channel - $high_x + $m5_pitch - 1) / $m5_pitch * $m5_pitch}]
 set west_end    [expr {$scalar_x + $macro_width + $channel}]
 
 foreach {pattern orient} $macro_plan x [list $high_x $low_x $scalar_x] {

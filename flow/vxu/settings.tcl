@@ -41,7 +41,10 @@ set strip_rows             141
 # of micro-op bits 127:64 faces west to those registers and to the
 # completion merge, which reads it. The copies of bits 63:0 and of the scalar
 # face each other across the steering, which reads both. Every pin edge looks
-# onto a channel without rows.
+# onto a channel without rows. A channel of 4.32 um gives 90 M5 tracks for
+# the wires that cross the macros on M6 and drop to their M4 pins. At 2.16 um
+# the detailed route left over 400 shorts on M6 where those wires came down,
+# at the east edges of the low and the scalar copy.
 set macro_master           fakeregfile_128x64
 set macro_plan {
   u_dispatch_buffer.u_uop_high.*  R0
@@ -49,7 +52,7 @@ set macro_plan {
   u_dispatch_buffer.u_scalar.*    R0
 }
 set macro_halo             1.08
-set pin_channel            2.16
+set pin_channel            4.32
 
 # The bands are 240 sites wide. Their regions then take about three quarters
 # of a macro's height at the region density (187 and 201 um2 of cells), and
