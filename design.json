@@ -57,7 +57,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": null,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=mask_bound",
@@ -70,7 +70,8 @@
       "+test=axi",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/vxu_model_pkg.sv",

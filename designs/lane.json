@@ -63,7 +63,8 @@
       "+test=axi",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/vxu_model_pkg.sv",

@@ -137,7 +137,8 @@ A masked ADD, SUB, SLL, SRL, SRA or MUL writes element e of the result into
 ``vd`` where mask bit e of ``vm`` is 1, and element e of ``vo`` (the register
 that held the destination's previous value before renaming) where it is 0.
 ``vo`` is a third source: the micro-op waits for it like for ``vs1`` and
-``vs2``.
+``vs2``. The ``vo`` field of a micro-op that is not masked is ignored and may
+hold any value.
 The ``masked`` bit of a compare, LOAD, STORE or reserved micro-op is ignored.
 
 A compare at width w sets mask bits 0 to 256/w-1 of ``md`` and clears the
@@ -211,7 +212,7 @@ offset   name             access  reset        content
 0x000    ``ID``           RO      0x5658_0100  unit identifier and version
 0x004    ``CTRL``         RW      0x0000_0001  bit 0: counters enabled
 0x008    ``STATUS``       RO      --           bits 7:0: micro-ops held (0 to 128);
-                                               bit 8: unit empty; bits 20:16:
+                                               bit 8: no micro-op held; bits 20:16:
                                                completion credits
 0x00C    ``CMPL_COUNT``   RW      0x0000_0000  completions sent while counting
 0x010    ``STALL_COUNT``  RW      0x0000_0000  cycles with ``disp_valid`` high and
@@ -220,7 +221,9 @@ offset   name             access  reset        content
 =======  ===============  ======  ===========  ====================================
 
 Both counters count core cycles, wrap at 2 to the power 32, and are written
-as a whole by a write with any strobe pattern, all-zero strobes included. ``STALL_COUNT`` counts each stalled
+as a whole by a write with any strobe pattern, all-zero strobes included.
+``CMPL_COUNT`` counts a completion in the core cycle in which ``cmpl_valid``
+is high, and ``STATUS`` stops counting a micro-op as held in that cycle. ``STALL_COUNT`` counts each stalled
 cycle one core cycle after it occurs. ``STATUS`` shows the core domain's
 state as of two core cycles before the read's data is launched.
 
@@ -346,6 +349,9 @@ edge after the reset pin falls). It belongs to the work that the reset
 discards. No transfer completes inside the
 window, and the first transfer after it is taken normally.
 
+While a domain is in reset, the front end and the load-store unit may
+withdraw or change an offer that has not been taken.
+
 A reset of the core domain alone empties the dispatch buffer, the queues, the
 reorder buffers, the load buffers, the store FIFOs and the mask unit. It sets
 every register and mask tag ready, every mask register to all ones and the
@@ -366,7 +372,7 @@ completions continue unchanged.
 
 In shift mode (``scan_en`` high, ``clk`` at 100 MHz) every scan flop shifts
 by one position per edge and every clock gate is open. Chain c runs from
-``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15 pass through lane c/4 and end
-in a flop of that lane's port block, and chains 16 to 19 also end in a top
-flop. The reset synchronizers are not on any chain. Each ASAP7 scan flop has only an inverted output, so each chain's
+``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15 pass through lane c/4. Each
+starts and ends in a flop of that lane's port block, so every lane scan port
+faces a register. Chains 16 to 19 also end in a top flop. The reset synchronizers are not on any chain. Each ASAP7 scan flop has only an inverted output, so each chain's
 polarity is set by its number of flops and is given with the netlist.

@@ -17,6 +17,12 @@ gds   = "build/lane/final/vxu_lane.gds"
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The lane is tested where it stands, so the top's bench needs the dispatch
+# buffer's macro model as well.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

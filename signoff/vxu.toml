@@ -48,6 +48,21 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The responses are OKAY (00) or SLVERR (10), so their low bit is always 0.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the AXI4-Lite block answers only OKAY or SLVERR, whose low bit is 0"
+
+# Registers are word aligned, so the low two address bits select nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words and the low two address bits are ignored"
+
+# ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 [[crossing]]

@@ -1,0 +1,245 @@
+.. ==========================================================================
+.. verification.rst : top-level testbench, runs and figures
+.. ==========================================================================
+
+=======================
+Shendi-VXU verification
+=======================
+
+1 Testbench
+===========
+
+The top-level testbench (module ``vxu_tb``) drives every port of one
+instance of the unit, ``vxu dut``, and sees nothing inside it. It plays the
+vector front end, the commit logic, the vector load-store unit and an AXI4-Lite
+master. It was written from the Shendi-VXU interface reference and the
+Shendi-VXU specification.
+
+``clk`` toggles with the period given by ``+period_ns`` (1.111 ns by
+default). ``aclken`` is driven by the testbench and is high in every second
+cycle, and an assertion holds it to that pattern. All core inputs change, and
+all core outputs are sampled, at rising edges of ``clk``. The AXI4-Lite
+inputs change, and its outputs are sampled, only at the rising edges that end
+a cycle with ``aclken`` high. Both resets fall just after time zero and are
+released in mid-cycle, and no output is judged before the core ports first
+open.
+
+The testbench is built from the files listed below.
+
+===============================  ==============================================
+file                             content
+===============================  ==============================================
+``model/vxu_model_pkg.sv``       reference model: encoding, state, execution
+``tb/vxu_tb.sv``                 ports, clock, watchdog, run selection
+``tb/vxu_tb_program.svh``        micro-op programs, load beats, renaming rules
+``tb/vxu_tb_ports.svh``          core port drivers, monitors, core reset window
+``tb/vxu_tb_axi.svh``            AXI4-Lite driver, monitor, AXI reset window
+``tb/vxu_tb_flow.svh``           runs workload, backpressure and random
+``tb/vxu_tb_timing.svh``         runs mask_bound, dr1, dr2 and dr3
+``tb/vxu_tb_reset.svh``          runs reset_core and reset_axi
+``tb/vxu_tb_registers.svh``      run axi
+===============================  ==============================================
+
+A run is chosen with ``+test=NAME``, and ``+seed=N`` seeds the testbench's
+own random generator, so that a run is the same in every simulator.
+``+verbose`` prints every transfer and every register that the model writes.
+A run ends with the line ``BENCH PASS``, or at its first fault with a line
+that gives the cycle, the expected and the seen values, followed by
+``BENCH FAIL``. The testbench reads and writes no files.
+
+2 Reference model
+=================
+
+The reference model is a SystemVerilog package that the testbench calls
+directly. It holds the 64 vector registers and the 8 mask registers and
+executes one micro-op at a time. The testbench executes each micro-op when
+the unit accepts it, which is program order, and queues its tag and, for a
+STORE, the data of its store beat. No vector files are needed, because the
+model and the testbench always see the same program.
+
+A core reset leaves the register file unknown. The model therefore keeps a
+known flag for every bit. An element computed from an unknown operand, or
+kept under an unknown mask bit, becomes unknown, and only known bits of a
+store beat are compared. After a core reset every mask register is all ones
+and known.
+
+3 Traffic rules
+===============
+
+The testbench obeys the rules that the interface reference sets for the
+front end and the load-store unit. A micro-op that writes a register or a
+mask tag is offered only after every earlier micro-op that read the old value
+(as ``vs1``, ``vs2`` or ``vo``) or wrote it has completed. A micro-op that is
+not masked carries ``vs1`` in its ``vo`` field, except in the random runs. A load beat waits for the same completions as its
+LOAD, so at most one beat per register is outstanding. A valid stays high,
+with its data, until the transfer, and completion credits are never returned
+ahead of completions.
+
+A core reset discards every micro-op held. The testbench then starts a new
+program and offers its first micro-op and its first beat on the first edge of
+the reset, replacing any offer that the reset left untaken, and holds them
+until the ports reopen.
+
+4 Checks made in every run
+==========================
+
+The checks listed below run at every edge of every run.
+
+======================================  ================================================
+check                                   rule
+======================================  ================================================
+completion tags                         each cmpl_data equals the tag of the oldest
+                                        micro-op not yet completed
+completion credits                      cmpl_valid is high only while the unit holds a
+                                        credit (16 after reset)
+micro-ops held                          at most 128 accepted and not completed
+store beats                             each st_data equals the model's data in every
+                                        known bit, in program order
+held outputs                            st_valid, axi_bvalid and axi_rvalid stay high,
+                                        with their data, until taken
+unexpected outputs                      no completion, store beat or AXI4-Lite response
+                                        without a request behind it
+edges only                              no ready or valid output changes between two
+                                        rising edges of clk
+LOAD completion                         a LOAD completes only after its beat is taken
+unknown outputs                         no ready or valid output is unknown once judged
+write response                          axi_bvalid rises on the AXI edge after the
+                                        address and the data are both held
+read latency                            a read takes at most two AXI cycles from address
+                                        to data while axi_rready is high
+aclken                                  alternates in every cycle
+hang                                    some transfer at least every 3,000 cycles while
+                                        work is outstanding
+watchdog                                each run has its own cycle limit
+======================================  ================================================
+
+5 Runs
+======
+
+The runs are listed below with the review items that they cover. Each takes
+well under a second on the RTL.
+
+===================  ======================================================  =================
+run                  what is checked                                         review item
+===================  ======================================================  =================
+workload             4,556 back-to-back independent adds with every output   figure
+                     ready and every credit returned, 4,096 cycles measured
+                     after 168 accepted; STATUS in flight; counters; final
+                     registers stored
+mask_bound           compare and dependent masked add at every pair of       DR-4
+                     element widths, against an unmasked add in its place;
+                     masked results stored
+reset_core           rst_n alone at 0.1, 0.4, 0.55, 0.9, 0.25 and 0.7 of a   DR-8, DR-10,
+                     cycle, for 0.4 ns to 30 cycles, with every core valid   second review
+                     and ready high; windows, reopening, first micro-op and  case 2
+                     beat, AXI4-Lite accesses during the reset, counters,
+                     results after the reset
+reset_axi            aresetn alone at six points while micro-ops flow;       DR-8, second
+                     windows, reset values, read and write held through the  review case 2
+                     reset, counters cleared
+backpressure         1,000 cycles without credits, then bursts of credits;   DR-9
+                     st_ready low for 300 cycles; load beats in a burst
+                     behind multiplies, and load buffers filled while
+                     multiplies hold the write slot; held AXI4-Lite
+                     responses
+dr1_load_bypass      48 LOADs over an old value, beat before and after the   DR-1, second
+                     LOAD at 0 to 11 cycles, 0 to 4 fillers, then an add, a  review case 1
+                     STORE, a masked add with the loaded register as vo, a
+                     SUB and a MUL; a beat 60 cycles after its LOAD with 24
+                     younger micro-ops
+dr2_wakeup           chains of 12 dependent adds at each width, checked to   DR-2
+                     complete one a cycle; compare, 0 to 12 adds, masked
+                     add on its tag; a second compare on the tag
+dr3_bypass           ADD and 8-, 16- and 32-bit MUL producers at distances   DR-3
+                     1 to 5 from a consumer that reads the result as vs1,
+                     vs2, vo or vs1 of a masked micro-op; a consumer right
+                     behind its producer must complete in the next cycle;
+                     multiply chains
+axi                  reset values, RW and RO registers, strobes, CTRL bits   interface
+                     above 0, SLVERR, low address bits, both write orders,   reference,
+                     held responses, write and read in one AXI cycle,        section 7
+                     STATUS in flight, counters stopped, written with any
+                     strobes, written while counting and wrapping
+random (seeds 1, 2)  2,400 renamed micro-ops of every kind and width,        DR-1, DR-2, DR-3
+                     masked and not, scalar and not, random beat order,
+                     credits and st_ready, register accesses with random
+                     orders and stalls beside them, every register stored
+                     at the end
+===================  ======================================================  =================
+
+A write to a counter takes effect on the AXI edge after its address and data
+are both held. ``STALL_COUNT`` is checked exactly against the stalled cycles
+from that edge on, because each is counted one core cycle after it occurs.
+
+6 Figures
+=========
+
+The runs print the figures listed below.
+
+======================  ============  ========  ==========================================
+figure                  run           limit     measured on
+======================  ============  ========  ==========================================
+``uops_per_cycle``      workload      >= 1.0    micro-ops accepted in 4,096 cycles / 4,096
+``mask_path_cycles``    mask_bound    <= 7      worst of the nine width pairs
+======================  ============  ========  ==========================================
+
+The mask path cannot be seen at the ports, so it is derived from completion
+times. From an idle unit a compare is accepted, and a masked add that reads
+its mask tag is accepted in the next cycle. The run is repeated with an
+unmasked add in place of the masked one. Both adds write back four cycles
+after their select, so their completion times differ by their select times.
+The unmasked add is selected one cycle after the compare (S+1) and the masked
+add at E+path, where E = S+3 is the compare's EX cycle. The figure is
+therefore the difference of the two completion times less 2.
+
+The four lanes receive every micro-op in the same cycle and run in lockstep
+when they start idle, so the compare's last lane and the consumer's lane
+cannot be chosen from the ports. The figure holds for every lane at once, and
+the case of a compare executing last in lane 3 while the consumer waits in
+lane 0 is only approximated.
+
+7 Reset windows
+===============
+
+The edge that follows the fall of a reset pin may still complete transfers,
+which belong to the work that the reset discards. From the second edge on,
+every ready and valid output of that domain must be low and no transfer may
+complete. The window ends at the first edge with ``disp_ready`` or
+``ld_ready`` high, and both must rise on that edge, at most 8 edges after
+``rst_n`` rises. For the AXI4-Lite domain the edges are AXI edges, and the
+window ends at the first AXI edge with a ready high. The micro-op, beat and
+read held through the release must be taken on the edge that ends the window.
+
+The edges measured on the RTL are listed below.
+
+==========================  ===========================  =========  =====
+reset                       counted from                 measured   limit
+==========================  ===========================  =========  =====
+``rst_n``, 0.4 ns to 30     rise of ``rst_n``            8 edges    8
+cycles
+``aresetn``, 0.4 ns to 9    rise of ``aresetn``          6 AXI      8
+cycles                                                   edges
+==========================  ===========================  =========  =====
+
+8 Limits
+========
+
+The testbench leaves out the cases listed below.
+
+============================================  ==============================================
+case                                          reason
+============================================  ==============================================
+compare last in lane 3, consumer in lane 0    lanes run in lockstep from the ports (section
+                                              6)
+transfer on the second edge of a reset        in simulation without delays the first reset
+                                              flop always asserts on the first edge
+edge on which CMPL_COUNT counts a completion  not fixed by the interface reference; after a
+                                              write the count is accepted for completions
+                                              counted one edge before, at or after the port
+STATUS in flight                              matched one edge either side of two core
+                                              cycles before launch, and with a completion
+                                              counted at its launch or at the port
+overlapping AXI4-Lite writes or reads         the unit answers one at a time, and the
+                                              testbench issues one at a time
+scan shift                                    covered by the project's scan simulation
+============================================  ==============================================
