@@ -281,6 +281,7 @@ module vxu (
   wire [11:0]  msk_tag;
   wire [55:0]  msk_bits;
   wire [3:0]   done_valid;
+  wire [15:0]  lane_scan_in;
   wire [15:0]  lane_scan_out;
 
   // Lane 0
@@ -288,7 +289,7 @@ module vxu (
     .clk            (clk),
     .rst_n          (lane_rst_n[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:0]),
+    .scan_in        (lane_scan_in[3:0]),
     .scan_out       (lane_scan_out[3:0]),
     .uop_valid      (uop_valid[0]),
     .uop_queue      (uop_queue[0]),
@@ -380,6 +381,8 @@ module vxu (
     .store_held     (store_held[0]),
     .store_spare    (store_spare[0]),
     .store_push     (store_push[0]),
+    .scan_in        (scan_in[3:0]),
+    .lane_scan_in   (lane_scan_in[3:0]),
     .lane_scan_out  (lane_scan_out[3:0]),
     .scan_out       (scan_out[3:0])
   );
@@ -389,7 +392,7 @@ module vxu (
     .clk            (clk),
     .rst_n          (lane_rst_n[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
+    .scan_in        (lane_scan_in[7:4]),
     .scan_out       (lane_scan_out[7:4]),
     .uop_valid      (uop_valid[1]),
     .uop_queue      (uop_queue[1]),
@@ -481,6 +484,8 @@ module vxu (
     .store_held     (store_held[1]),
     .store_spare    (store_spare[1]),
     .store_push     (store_push[1]),
+    .scan_in        (scan_in[7:4]),
+    .lane_scan_in   (lane_scan_in[7:4]),
     .lane_scan_out  (lane_scan_out[7:4]),
     .scan_out       (scan_out[7:4])
   );
@@ -490,7 +495,7 @@ module vxu (
     .clk            (clk),
     .rst_n          (lane_rst_n[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:8]),
+    .scan_in        (lane_scan_in[11:8]),
     .scan_out       (lane_scan_out[11:8]),
     .uop_valid      (uop_valid[2]),
     .uop_queue      (uop_queue[2]),
@@ -582,6 +587,8 @@ module vxu (
     .store_held     (store_held[2]),
     .store_spare    (store_spare[2]),
     .store_push     (store_push[2]),
+    .scan_in        (scan_in[11:8]),
+    .lane_scan_in   (lane_scan_in[11:8]),
     .lane_scan_out  (lane_scan_out[11:8]),
     .scan_out       (scan_out[11:8])
   );
@@ -591,7 +598,7 @@ module vxu (
     .clk            (clk),
     .rst_n          (lane_rst_n[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
+    .scan_in        (lane_scan_in[15:12]),
     .scan_out       (lane_scan_out[15:12]),
     .uop_valid      (uop_valid[3]),
     .uop_queue      (uop_queue[3]),
@@ -683,6 +690,8 @@ module vxu (
     .store_held     (store_held[3]),
     .store_spare    (store_spare[3]),
     .store_push     (store_push[3]),
+    .scan_in        (scan_in[15:12]),
+    .lane_scan_in   (lane_scan_in[15:12]),
     .lane_scan_out  (lane_scan_out[15:12]),
     .scan_out       (scan_out[15:12])
   );

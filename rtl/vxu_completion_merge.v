@@ -18,6 +18,20 @@ module vxu_completion_merge (
   output [4:0]  credits
 );
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because the flops power up at
+  // random and break no rule of the design before reset acts.
+  reg checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam [4:0] CREDIT_FULL = `VXU_CMPL_CREDITS;
 
   reg [3:0]  done_q;
@@ -77,7 +91,7 @@ module vxu_completion_merge (
 
 `ifndef SYNTHESIS
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_on) begin
           assert (count_q <= 8'd128);
           assert (pending_q == (count_q != 8'd0));
         end
@@ -119,7 +133,7 @@ module vxu_completion_merge (
 `ifndef SYNTHESIS
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (credit_q <= CREDIT_FULL);
     end
   end

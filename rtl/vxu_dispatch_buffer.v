@@ -23,6 +23,20 @@ module vxu_dispatch_buffer (
   output         stall_event
 );
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because the flops power up at
+  // random and break no rule of the design before reset acts.
+  reg checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   // ==========================================================================
   // Acceptance
   // ==========================================================================
@@ -187,7 +201,7 @@ module vxu_dispatch_buffer (
 `ifndef SYNTHESIS
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (held_q <= 8'd128);
       assert (!cmpl_send || held_q != 8'd0);
       assert (!(write_q && steer_read && tail_q[6:0] == steer_addr));

@@ -14,6 +14,20 @@ module vxu_load_path (
   input  [3:0] load_return
 );
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because the flops power up at
+  // random and break no rule of the design before reset acts.
+  reg checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam LOAD_ENTRIES = `VXU_LOAD_ENTRIES;
   localparam CREDIT_BITS  = $clog2(LOAD_ENTRIES + 1);
   localparam [CREDIT_BITS-1:0] CREDIT_FULL = LOAD_ENTRIES;
@@ -60,7 +74,7 @@ module vxu_load_path (
 
 `ifndef SYNTHESIS
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_on) begin
           assert (credit_q <= CREDIT_FULL);
         end
       end
@@ -85,7 +99,7 @@ module vxu_load_path (
 `ifndef SYNTHESIS
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (ready_q == (&has_one));
     end
   end

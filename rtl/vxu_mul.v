@@ -12,6 +12,20 @@ module vxu_mul (
   output [63:0] result
 );
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because the flops power up at
+  // random and break no rule of the design before reset acts.
+  reg checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   // ==========================================================================
   // Stage control
   // ==========================================================================
@@ -39,7 +53,7 @@ module vxu_mul (
 
   // No new multiply in the second pass
   always @(posedge clk) begin
-    if (rst_n && second_pass) begin
+    if (rst_n && checks_on && second_pass) begin
       assert (!in_valid);
     end
   end

@@ -70,26 +70,46 @@ module vxu_port_block (
   output        store_spare,
   output        store_push,
 
+  input  [3:0]  scan_in,
+  output [3:0]  lane_scan_in,
   input  [3:0]  lane_scan_out,
   output [3:0]  scan_out
 );
+
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because the flops power up at
+  // random and break no rule of the design before reset acts.
+  reg checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
 
   // ==========================================================================
   // Reset stage and scan ends
   // ==========================================================================
 
-  // Neither has a reset. The stage is part of the reset pipeline, and the
-  // scan tail flops only end the lane's chains.
+  // None has a reset. The stage is part of the reset pipeline, and the scan
+  // head and tail flops only start and end the lane's chains, so that every
+  // lane scan port faces a register of its port block.
   reg       lane_rst_q;
+  reg [3:0] scan_head_q;
   reg [3:0] scan_tail_q;
 
   always @(posedge clk) begin
     lane_rst_q  <= first_rst_n;
+    scan_head_q <= scan_in;
     scan_tail_q <= lane_scan_out;
   end
 
-  assign lane_rst_n = lane_rst_q;
-  assign scan_out   = scan_tail_q;
+  assign lane_rst_n   = lane_rst_q;
+  assign lane_scan_in = scan_head_q;
+  assign scan_out     = scan_tail_q;
 
   // ==========================================================================
   // Toward the lane
@@ -299,7 +319,7 @@ module vxu_port_block (
 `ifndef SYNTHESIS
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!store_pop || head_valid_q);
       assert (!(body_push && !head_refill && body_count_q == BODY_LAST + 2'd1));
       assert (head_valid_q || !body_held);

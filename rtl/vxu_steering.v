@@ -19,6 +19,20 @@ module vxu_steering (
   output reg [31:0] bcast_scalar
 );
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because the flops power up at
+  // random and break no rule of the design before reset acts.
+  reg checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam IQ_ENTRIES   = `VXU_IQ_ENTRIES;
   localparam CREDIT_BITS  = $clog2(IQ_ENTRIES + 1);
   localparam [CREDIT_BITS-1:0] CREDIT_FULL = IQ_ENTRIES;
@@ -84,7 +98,7 @@ module vxu_steering (
 
 `ifndef SYNTHESIS
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_on) begin
           assert (alu_credit_q <= CREDIT_FULL);
           assert (mul_credit_q <= CREDIT_FULL);
         end

@@ -14,6 +14,20 @@ module vxu_store_path (
   input  [3:0] slice_push
 );
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because the flops power up at
+  // random and break no rule of the design before reset acts.
+  reg checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   reg valid_q;
 
   assign st_valid  = valid_q & ports_open;
@@ -37,7 +51,7 @@ module vxu_store_path (
 `ifndef SYNTHESIS
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (valid_q == (&slice_held));
     end
   end

@@ -233,7 +233,9 @@
       check_axi_window();
     end
 
-    if (!axi_window) begin
+    // Outputs are judged only once the first reset has acted, because the
+    // unit's flops power up at random
+    if (judge && !axi_window) begin
       // Write response, before this edge's address and data
       if (axi_bvalid === 1'b1) begin
         if (!(write_active && aw_done && w_done)) begin

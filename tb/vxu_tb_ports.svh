@@ -336,7 +336,9 @@
       check_core_window();
     end
 
-    if (!core_window) begin
+    // Outputs are judged only once the first reset has acted, because the
+    // unit's flops power up at random
+    if (judge && !core_window) begin
       if (cmpl_valid === 1'b1) begin
         take_completion();
         busy = 1'b0;
