@@ -198,8 +198,10 @@ BENCH_INPUTS := $(RTL_FILES) $(RTL_HEADERS) $(MACRO_MODELS) $(BENCH_FILES) desig
 $(STAMPS)/bench.sha: FORCE
 	$(call write_stamp,$(BENCH_INPUTS),)
 
+# Coverage and mutants run on every landing, since the bench passes and the
+# RTL is frozen.
 $(BUILD)/signoff-bench/passed: $(STAMPS)/bench.sha
-	signoff run signoff/vxu.toml --only lock,design,bench --out $(@D) -j $(THREADS)
+	signoff run signoff/vxu.toml --only lock,design,bench,coverage,mutants --out $(@D) -j $(THREADS)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -212,6 +214,7 @@ LANE_FINAL := $(BUILD)/lane/final/vxu_lane.def $(BUILD)/lane/final/vxu_lane.gds
 VXU_FINAL  := $(BUILD)/vxu/final/vxu.def $(BUILD)/vxu/final/vxu.gds
 
 signoff: signoff-lane signoff-vxu
+	$(MAKE) own-checks
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
 	signoff run signoff/lane.toml -j $(THREADS)
@@ -224,11 +227,33 @@ signoff-vxu: signoff-lane $(VXU_NETLIST) $(VXU_FINAL) views-lane
 # ----------------------------------------------------------------------------
 .PHONY: all ci clean pictures
 
-all: synth-lane place-lane views-lane synth-vxu place-vxu pictures
+all: final-lane views-lane final-vxu pictures handoff
 
 pictures: picture-lane picture-vxu
 
 ci: bench synth-lane place-lane check-floorplan-lane eq-lane synth-vxu early
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, timing views, netlists, parasitics from the flow's own
+# extraction, and the constraint sets, gathered in one folder.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff: final-lane views-lane final-vxu
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(BUILD)/lane/final/vxu_lane.gds $(BUILD)/vxu/final/vxu.gds $(HANDOFF)/gds/
+	cp $(BUILD)/lane/views/vxu_lane.lef $(HANDOFF)/lef/
+	cp $(BUILD)/lane/views/vxu_lane_slow.lib $(BUILD)/lane/views/vxu_lane_typ.lib $(BUILD)/lane/views/vxu_lane_fast.lib $(HANDOFF)/lib/
+	cp $(BUILD)/lane/final/vxu_lane.v $(BUILD)/vxu/final/vxu.v $(HANDOFF)/netlist/
+	cp $(BUILD)/lane/routed.spef $(HANDOFF)/spef/vxu_lane.spef
+	cp $(BUILD)/vxu/routed.spef $(HANDOFF)/spef/vxu.spef
+	cp constraints/lane_func.sdc constraints/lane_shift.sdc constraints/vxu_func.sdc constraints/vxu_shift.sdc $(HANDOFF)/sdc/
+	cp $(BUILD)/lane/views/vxu_lane_views.sdc $(HANDOFF)/sdc/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
 
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/vxu $(BUILD)/eq $(BUILD)/signoff-* $(STAMPS)
