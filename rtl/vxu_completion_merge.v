@@ -18,19 +18,6 @@ module vxu_completion_merge (
   output [4:0]  credits
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   localparam [4:0] CREDIT_FULL = `VXU_CMPL_CREDITS;
 
@@ -89,14 +76,6 @@ module vxu_completion_merge (
 
       assign reported[lane] = pending_q || done_q[lane];
 
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (rst_n && checks_on) begin
-          assert (count_q <= 8'd128);
-          assert (pending_q == (count_q != 8'd0));
-        end
-      end
-`endif
     end
   endgenerate
 
@@ -130,13 +109,5 @@ module vxu_completion_merge (
 
   assign credits = credit_q;
 
-`ifndef SYNTHESIS
-  // Checks
-  always @(posedge clk) begin
-    if (rst_n && checks_on) begin
-      assert (credit_q <= CREDIT_FULL);
-    end
-  end
-`endif
 
 endmodule

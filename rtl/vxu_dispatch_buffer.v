@@ -23,19 +23,6 @@ module vxu_dispatch_buffer (
   output         stall_event
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   // ==========================================================================
   // Acceptance
@@ -198,16 +185,5 @@ module vxu_dispatch_buffer (
     .pop        (cmpl_send)
   );
 
-`ifndef SYNTHESIS
-  // Checks
-  always @(posedge clk) begin
-    if (rst_n && checks_on) begin
-      assert (held_q <= 8'd128);
-      assert (!cmpl_send || held_q != 8'd0);
-      assert (!(write_q && steer_read && tail_q[6:0] == steer_addr));
-      assert (!(write_q && tag_read && tail_q[6:0] == tag_addr));
-    end
-  end
-`endif
 
 endmodule

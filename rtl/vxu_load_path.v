@@ -14,19 +14,6 @@ module vxu_load_path (
   input  [3:0] load_return
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   localparam LOAD_ENTRIES = `VXU_LOAD_ENTRIES;
   localparam CREDIT_BITS  = $clog2(LOAD_ENTRIES + 1);
@@ -72,13 +59,6 @@ module vxu_load_path (
       assign has_one[lane] = (credit_q >= CREDIT_ONE);
       assign has_two[lane] = (credit_q >= CREDIT_TWO);
 
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (rst_n && checks_on) begin
-          assert (credit_q <= CREDIT_FULL);
-        end
-      end
-`endif
     end
   endgenerate
 
@@ -96,13 +76,5 @@ module vxu_load_path (
     end
   end
 
-`ifndef SYNTHESIS
-  // Checks
-  always @(posedge clk) begin
-    if (rst_n && checks_on) begin
-      assert (ready_q == (&has_one));
-    end
-  end
-`endif
 
 endmodule

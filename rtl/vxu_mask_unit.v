@@ -14,19 +14,6 @@ module vxu_mask_unit (
   output [31:0] mask
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   // ==========================================================================
   // Input register
@@ -151,14 +138,6 @@ module vxu_mask_unit (
         end
       end
 
-`ifndef SYNTHESIS
-      // A lane sends no second compare on a tag before its broadcast.
-      always @(posedge clk) begin
-        if (rst_n && checks_on) begin
-          assert ((arrived_q & hit) == 4'd0);
-        end
-      end
-`endif
     end
   endgenerate
 

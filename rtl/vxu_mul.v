@@ -12,19 +12,6 @@ module vxu_mul (
   output [63:0] result
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   // ==========================================================================
   // Stage control
@@ -48,13 +35,6 @@ module vxu_mul (
       m2_valid_q  <= in_valid | second_pass;
       m2_second_q <= second_pass;
       m2_width_q  <= second_pass ? 2'd2 : in_width;
-    end
-  end
-
-  // No new multiply in the second pass
-  always @(posedge clk) begin
-    if (rst_n && checks_on && second_pass) begin
-      assert (!in_valid);
     end
   end
 

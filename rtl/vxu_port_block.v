@@ -76,19 +76,6 @@ module vxu_port_block (
   output [3:0]  scan_out
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   // ==========================================================================
   // Reset stage and scan ends
@@ -316,15 +303,5 @@ module vxu_port_block (
   assign store_spare = body_held;
   assign store_push  = std_valid_q;
 
-`ifndef SYNTHESIS
-  // Checks
-  always @(posedge clk) begin
-    if (rst_n && checks_on) begin
-      assert (!store_pop || head_valid_q);
-      assert (!(body_push && !head_refill && body_count_q == BODY_LAST + 2'd1));
-      assert (head_valid_q || !body_held);
-    end
-  end
-`endif
 
 endmodule

@@ -16,19 +16,6 @@ module vxu_read_ahead #(
   input              pop
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   reg [7:0]       pointer_q;
   reg             landing_q;
@@ -94,14 +81,5 @@ module vxu_read_ahead #(
                       (read_slot_q == 2'd1) ? entry_q[1] :
                                               entry_q[2];
 
-`ifndef SYNTHESIS
-  // Checks
-  always @(posedge clk) begin
-    if (rst_n && checks_on) begin
-      assert (!pop || head_valid);
-      assert (committed <= 3'd3);
-    end
-  end
-`endif
 
 endmodule

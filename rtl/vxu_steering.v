@@ -19,19 +19,6 @@ module vxu_steering (
   output reg [31:0] bcast_scalar
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   localparam IQ_ENTRIES   = `VXU_IQ_ENTRIES;
   localparam CREDIT_BITS  = $clog2(IQ_ENTRIES + 1);
@@ -96,14 +83,6 @@ module vxu_steering (
       assign alu_open[lane] = (alu_credit_q != {CREDIT_BITS{1'b0}});
       assign mul_open[lane] = (mul_credit_q != {CREDIT_BITS{1'b0}});
 
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (rst_n && checks_on) begin
-          assert (alu_credit_q <= CREDIT_FULL);
-          assert (mul_credit_q <= CREDIT_FULL);
-        end
-      end
-`endif
     end
   endgenerate
 

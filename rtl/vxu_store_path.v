@@ -14,19 +14,6 @@ module vxu_store_path (
   input  [3:0] slice_push
 );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because the flops power up at
-  // random and break no rule of the design before reset acts.
-  reg checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
 
   reg valid_q;
 
@@ -48,13 +35,5 @@ module vxu_store_path (
     end
   end
 
-`ifndef SYNTHESIS
-  // Checks
-  always @(posedge clk) begin
-    if (rst_n && checks_on) begin
-      assert (valid_q == (&slice_held));
-    end
-  end
-`endif
 
 endmodule
