@@ -8,3 +8,4 @@ vxu_place_1,2026-12-20,vxu,global route trial,61.9,0.0,6.3,0,not run,2035.8,19.5
 lane_route_1,2026-12-20,lane,GDS and views,57.5,0.0,7.2,0,0,5050.0,57.7,20 queue entries; copy B 0.080 um under copy A; insertion 202.5 to 221.4 ps and skew 19.0 ps at SS; sign-off setup 69.2 ps and FF hold 7.0 ps
 vxu_route_0,2026-12-20,vxu,detailed route,,,,0,423,,,channels of 2.16 um; shorts at the scalar copy's pins and on M6 beside the low and scalar copies
 vxu_route_1,2026-12-20,vxu,GDS,106.2,0.0,8.0,0,0,2249.6,21.2,channels of 4.32 um; scalar copy on the M5 phase of the high copy; a fifth of the tracks held back; own sinks -5.0 to +14.5 ps from the lanes' mean
+vxu_ir_1,2026-12-20,vxu,GDS,92.5,0.0,9.2,0,0,2310.8,21.6,static drop 1.44 % VDD and 1.03 % VSS in the top with the lanes at 28.56 mW; lane 0.75 % and 0.78 %; M5 every 4.32 um but 10.8 over the macros; M8 and M9 every 10.8 um; lane macro straps every 2.16 um

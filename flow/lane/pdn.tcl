@@ -29,9 +29,14 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # Register file macros
 # ----------------------------------------------------------------------------
 
-# The macros' supply stripes lie on M4 across their full width. The M5 straps
-# pass over them, since the macros block only M1 to M4.
+# The macros' supply stripes lie on M4 across their full width, and the macro
+# grid crosses them with M5 straps at twice the density of the cell grid's,
+# joined to the M6 straps above. The first strap of each net stays 1.08 um
+# inside the macro edge, clear of the pins' M5 access.
 define_pdn_grid -name register_files -macro -cells $macro_master -halo $macro_halo
+add_pdn_stripe -grid register_files -layer M5 -width $m5_strap_width \
+  -pitch $macro_m5_pitch -offset $macro_m5_offset -snap_to_grid
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen

@@ -64,11 +64,19 @@ set clock_layers           M4-M6
 # Power grid
 # ----------------------------------------------------------------------------
 
+# Macro straps
+# A register file macro draws 6.9 mA at 4.83 mW, and each M5 strap over it
+# carries its share up to 4.32 um to the nearest M6 strap of its net. With
+# the cell grid's two straps of each net, the macros read 8.9 mV, over the
+# lane's 7.0 mV (1.0 % of 0.7 V). Four straps of each net halve the current
+# of every strap and every via under it.
 set rail_width             0.018
 set m5_strap_width         0.12
 set m5_strap_pitch         4.32
 set m6_strap_width         0.288
 set m6_strap_pitch         8.64
+set macro_m5_pitch         2.16
+set macro_m5_offset        1.08
 set supply_pin_layer       M6
 
 # ----------------------------------------------------------------------------

@@ -117,19 +117,31 @@ set clock_layers           M4-M7
 # Power grid
 # ----------------------------------------------------------------------------
 
+# Straps
+# The rails are 0.018 um wide, so M1 and M2 together have 28 ohm a micron.
+# The clock tree lines its leaf buffers up along one rail pair in each band,
+# about 0.3 mA over 10 um of rail. M5 straps every 4.32 um, the lane's pitch,
+# keep each cell within 2.16 um of a strap of its net. The rows over the
+# macros keep the former 10.8 um, because their M2 and M4 tracks carry every
+# wire across the west end. Each dispatch buffer macro draws 6.9 mA at
+# 4.86 mW, and M8 and M9 every 10.8 um halve the run on its M7 straps:
+#   rail, 10.8 um pitch    0.3 mA / 10 um x 28 ohm/um x 10.8^2 / 8    12.2 mV
+#   rail, 4.32 um pitch    0.3 mA / 10 um x 28 ohm/um x 4.32^2 / 8     2.0 mV
+#   limit, 2.0 % of 0.7 V                                             14.0 mV
 # Cut pitches keep the stacked via cuts of M6 to M7 and M8 to M9 at the
 # spacing that the sign-off deck wants, which is wider than the LEF's.
 set rail_width             0.018
 set m5_strap_width         0.12
-set m5_strap_pitch         10.8
+set m5_strap_pitch         4.32
+set m5_sparse_pitch        10.8
 set m6_strap_width         0.288
 set m6_strap_pitch         4.32
 set m7_strap_width         0.544
 set m7_strap_pitch         10.8
 set m8_strap_width         1.6
-set m8_strap_pitch         21.6
+set m8_strap_pitch         10.8
 set m9_strap_width         1.6
-set m9_strap_pitch         21.6
+set m9_strap_pitch         10.8
 set m6_m7_cut_pitch        0.078
 set m8_m9_cut_pitch        0.114
 set macro_m5_pitch         4.32
@@ -152,9 +164,9 @@ set scan_tie_master        TIELOx1_ASAP7_75t_R
 set reset_sync_module      vxu_reset_sync
 set reset_sync_patterns    {u_rst_sync.* *.u_reset_sync.*}
 
-# The chain-end flops stay plain, because each takes its chain's last bit on
-# D in shift mode too.
-set scan_plain_patterns    {u_port*.scan_tail_q* scan_tail_q*}
+# The flops that start and end the lanes' chains and end the top's stay
+# plain, because each takes its chain's bit on D in shift mode too.
+set scan_plain_patterns    {u_port*.scan_head_q* u_port*.scan_tail_q* scan_tail_q*}
 
 # ----------------------------------------------------------------------------
 # Scan chains
