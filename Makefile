@@ -96,13 +96,17 @@ synth-lane: $(LANE_NETLIST)
 $(STAMPS)/synth-lane.sha: FORCE
 	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/lane_func.sdc tools/synth.tcl,$(synth_options) $(LANE_MACRO_LIBS) $(SYNTH_RUN))
 
+# Each level is synthesized into a folder of its own and moved into place
+# only when it succeeds, so a failed run leaves the last netlist intact.
 $(LANE_NETLIST): $(STAMPS)/synth-lane.sha
 	@echo "synthesis of vxu_lane in $(LANE_SYNTH)"
-	@rm -rf $(LANE_SYNTH)
-	@mkdir -p $(LANE_SYNTH)
-	@$(SYNTH_RUN) top vxu_lane out $(LANE_SYNTH) sdc constraints/lane_func.sdc \
+	@rm -rf $(LANE_SYNTH).new
+	@mkdir -p $(LANE_SYNTH).new
+	@$(SYNTH_RUN) top vxu_lane out $(LANE_SYNTH).new sdc constraints/lane_func.sdc \
 	  $(synth_options) macro_libs "$(LANE_MACRO_LIBS)" \
-	  > $(LANE_SYNTH)/synth.log 2>&1 || { tail -20 $(LANE_SYNTH)/synth.log; exit 1; }
+	  > $(LANE_SYNTH).new/synth.log 2>&1 || { tail -20 $(LANE_SYNTH).new/synth.log; exit 1; }
+	@rm -rf $(LANE_SYNTH)
+	@mv $(LANE_SYNTH).new $(LANE_SYNTH)
 
 # The lane is a black box in the top, timed by the slow Liberty view of the
 # placed lane. With VXU_LANE_LIB empty it has only its RTL ports.
@@ -116,11 +120,13 @@ $(STAMPS)/synth-vxu.sha: $(VXU_LANE_LIB) FORCE
 
 $(VXU_NETLIST): $(STAMPS)/synth-vxu.sha
 	@echo "synthesis of vxu in $(VXU_SYNTH)"
-	@rm -rf $(VXU_SYNTH)
-	@mkdir -p $(VXU_SYNTH)
-	@$(SYNTH_RUN) top vxu out $(VXU_SYNTH) sdc constraints/vxu_func.sdc blackbox vxu_lane \
+	@rm -rf $(VXU_SYNTH).new
+	@mkdir -p $(VXU_SYNTH).new
+	@$(SYNTH_RUN) top vxu out $(VXU_SYNTH).new sdc constraints/vxu_func.sdc blackbox vxu_lane \
 	  $(synth_options) macro_libs "$(VXU_MACRO_LIBS) $(VXU_LANE_LIB)" \
-	  > $(VXU_SYNTH)/synth.log 2>&1 || { tail -20 $(VXU_SYNTH)/synth.log; exit 1; }
+	  > $(VXU_SYNTH).new/synth.log 2>&1 || { tail -20 $(VXU_SYNTH).new/synth.log; exit 1; }
+	@rm -rf $(VXU_SYNTH)
+	@mv $(VXU_SYNTH).new $(VXU_SYNTH)
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -29,6 +29,7 @@ run                                    what it measured
 ``build/e4/so-vxu-1``                  top after, ``--only power,ir``
 ``build/e4/so-vxu-slack``              top after, ``--only slack``
 ``build/e4/so-vxu-route``              top after, ``--only grid,routing``
+``build/e4/so-vxu-drc``                top after, ``--only drc``
 =====================================  ==========================================
 
 The inputs of the runs after the change are identified below by the first
@@ -169,9 +170,9 @@ measured with the old grid and the lanes' power, so the before and after
 columns of the top differ in load as well as in grid. The lane's VDD nodes
 read higher than its VSS nodes in the top (8.2 against 2.9 mV), which was
 not traced. Current density was not judged. Of the sign-off checks, power,
-ir, slack, grid and routing ran on the new top and passed, and its drc, lvs
-and antenna checks are still to run. The lane's whole run passed grid,
-routing, drc and lvs on the new lane. The top was routed against the lane's new abstract and slow
+ir, slack, grid, routing and drc ran on the new top and passed, the deck on
+128 of the die's 640 windows. Its lvs and antenna checks are still to run.
+The lane's whole run passed grid, routing, drc and lvs on the new lane. The top was routed against the lane's new abstract and slow
 view, while the lane's typical and fast views were written again only after
 the top's route. The top's sign-off slack above was taken with the new
 views.

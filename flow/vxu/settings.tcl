@@ -13,20 +13,17 @@
 # end. It is a macro's height tall, with the halo and a dozen rows above it
 # for the registers under lane 0's pins:
 #   lane grid              lane pins on M3 and M5 tracks           0.144 um
-#   lanes and channels     4 x 92.340 + 3 x 6.012                387.396 um
-#   edges                  75 sites or 15 rows, lane 0 on grid     4.050 um
+#   lanes and channels     4 x 91.098 + 3 x 6.102                382.698 um
+#   edges                  4.176 west, 4.086 east                  8.262 um
 #   macros                 on the M4 grid, 0.030 um above the edge 33.630 um
 #   halo to a row, 12 rows 1.200 + 3.240                           4.440 um
 #   strip                  141 rows                               38.070 um
-#   die                    395.658 x 157.950 um (lane 111.78 um)    2.50 : 1
+#   die                    390.960 x 156.060 um (lane 109.89 um)    2.51 : 1
 # The top's own area is the core less the lanes and the channels. Its
 # content, the cells with the scan flops swapped in and the three macros,
-# fills less than a fifth of it:
-#   own area                                                    14,772 um2
-#   content                1,865.5 + 842.7                        2,708 um2
-#   utilization            2,708 / 14,772                           18.3 %
-# At 52 % the strip would be 2,708 / 0.52 / 387.4 = 13.4 um tall, less than
-# half an upright macro, so the top misses its utilization target.
+# fills about a fifth of it (21.6 % after routing, record "Static IR drop of
+# the top and the lane"). At 52 % the strip would be about 14 um tall, less
+# than half an upright macro, so the top misses its utilization target.
 set partition_master       vxu_lane
 set partition_pattern      {u_lane(\d+)}
 set lane_grid              0.144
