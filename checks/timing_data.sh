@@ -20,12 +20,16 @@ mkdir -p "$out"
 # written from the DEF, with the flow's extraction where one was given that
 # is not newer than the DEF, and with wires estimated from the placement
 # where none was.
-if [ -n "$signoff_dir" ] && [ -s "$signoff_dir/layout/final.v" ] && [ -s "$signoff_dir/parasitics/slow.spef" ] \
+if [ -n "$signoff_dir" ] && [ -s "$signoff_dir/layout/final.v" ] && [ -s "$signoff_dir/parasitics/SS.spef" ] \
    && { [ -z "$def" ] || [ "$signoff_dir/layout/final.v" -nt "$def" ]; }; then
   ln -s "$(realpath "$signoff_dir/layout/final.v")" "$out/netlist.v"
   for corner in slow typ fast; do
-    file=$signoff_dir/parasitics/$corner.spef
-    [ "$corner" = typ ] && file=$signoff_dir/parasitics/typical.spef
+    # The sign-off run names its parasitics after the kit's corners
+    case $corner in
+      slow) file=$signoff_dir/parasitics/SS.spef ;;
+      typ)  file=$signoff_dir/parasitics/TT.spef ;;
+      fast) file=$signoff_dir/parasitics/FF.spef ;;
+    esac
     if [ ! -s "$file" ]; then
       echo "timing data: $file is missing" >&2
       exit 1
