@@ -12,6 +12,7 @@ import netlist
 
 SCAN_FLOP   = re.compile(r"^SDFH")
 CHAIN_END   = re.compile(r"scan_tail_q\[\d+\]")
+CHAIN_HEAD  = re.compile(r"scan_head_q\[\d+\]")
 BUFFER      = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER    = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SEQUENTIAL  = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
@@ -84,9 +85,13 @@ def main():
         chain_ends = [inst for inst in top.instances if CHAIN_END.search(inst.name)]
         if len(chain_ends) != chains:
             netlist.fail("the top holds %d chain-end flops, not %d" % (len(chain_ends), chains))
+        # Each lane chain also starts in a plain flop of its port block
+        chain_heads = [inst for inst in top.instances if CHAIN_HEAD.search(inst.name)]
+        if len(chain_heads) != 16:
+            netlist.fail("the top holds %d chain-head flops, not 16" % len(chain_heads))
         top_flops = scan_flops(top)
-        flops = top_flops + len(chain_ends) + 4 * lane_flops
-        longest = max(math.ceil(lane_flops / 4), math.ceil(top_flops / 4)) + 1
+        flops = top_flops + len(chain_ends) + len(chain_heads) + 4 * lane_flops
+        longest = max(math.ceil(lane_flops / 4) + 1, math.ceil(top_flops / 4)) + 1
 
     inversions = [output_inversions(module, "scan_out[%d]" % chain) for chain in range(chains)]
 
@@ -101,6 +106,7 @@ def main():
         handle.write("`define SCAN_MAX_LENGTH %d\n" % max_length)
         handle.write("`define SCAN_FLOPS %d\n" % flops)
         handle.write("`define SCAN_OUTPUT_INVERSIONS %d'h%x\n" % (chains, mask))
+        handle.write("`define SCAN_PLAIN_HEADS %d'h%x\n" % (chains, 0xffff if top is not None else 0))
     print("%d chains, %d scan flops, flush of %d, output inversions %s"
           % (chains, flops, max_length, " ".join(str(bit) for bit in inversions)))
 

@@ -17,6 +17,7 @@ module scan_tb;
   localparam integer      MAX_LENGTH        = `SCAN_MAX_LENGTH;
   localparam integer      FLOPS             = `SCAN_FLOPS;
   localparam [CHAINS-1:0] OUTPUT_INVERSIONS = `SCAN_OUTPUT_INVERSIONS;
+  localparam [CHAINS-1:0] PLAIN_HEADS       = `SCAN_PLAIN_HEADS;
 
   localparam PATTERN_BITS = 160;
   localparam CYCLES       = 2 * MAX_LENGTH + PATTERN_BITS + 1;
@@ -212,7 +213,8 @@ module scan_tb;
       end else begin
         $display("chain %0d: %0d flops, polarity %0d", chain, length[chain], polarity[chain]);
         total = total + length[chain];
-        if (polarity[chain] !== ((length[chain] + OUTPUT_INVERSIONS[chain]) % 2)) begin
+        // A plain head flop keeps its bit's polarity, unlike the scan flops
+        if (polarity[chain] !== ((length[chain] - PLAIN_HEADS[chain] + OUTPUT_INVERSIONS[chain]) % 2)) begin
           $display("chain %0d: polarity %b does not follow from %0d flops and %0d inversions",
                    chain, polarity[chain], length[chain], OUTPUT_INVERSIONS[chain]);
           errors = errors + 1;

@@ -9,3 +9,8 @@ lane_route_1,2026-12-20,lane,GDS and views,57.5,0.0,7.2,0,0,5050.0,57.7,20 queue
 vxu_route_0,2026-12-20,vxu,detailed route,,,,0,423,,,channels of 2.16 um; shorts at the scalar copy's pins and on M6 beside the low and scalar copies
 vxu_route_1,2026-12-20,vxu,GDS,106.2,0.0,8.0,0,0,2249.6,21.2,channels of 4.32 um; scalar copy on the M5 phase of the high copy; a fifth of the tracks held back; own sinks -5.0 to +14.5 ps from the lanes' mean
 vxu_ir_1,2026-12-20,vxu,GDS,92.5,0.0,9.2,0,0,2310.8,21.6,static drop 1.44 % VDD and 1.03 % VSS in the top with the lanes at 28.56 mW; lane 0.75 % and 0.78 %; M5 every 4.32 um but 10.8 over the macros; M8 and M9 every 10.8 um; lane macro straps every 2.16 um
+vxu_clock_1,2026-12-20,vxu,GDS,91.2,0.0,0.8,0,0,2257.8,21.2,tree skew bound 20 ps; own sinks -7.7 to +12.3 ps from the lanes' mean at SS (check); trunk 144 to 148 ps
+lane_place_2,2026-12-20,lane,placement (clean checkout of 354e401),57.8,0.0,-10.6,,not run,4679.1,54.0,20 queue entries; core 91.098 x 109.350 um; select +108.3 ps; EX +82.4 ps; ideal clocks
+vxu_place_2,2026-12-20,vxu,placement (clean checkout of 354e401),60.4,0.0,-6.7,,not run,2046.1,19.8,upright macros; ideal clocks; lanes by their views
+signoff_1_lane,2026-12-20,lane,whole sign-off (clean checkout of 354e401),62.3,0.0,6.9,0,0,5048.3,54.0,FAIL on mutants alone (23 of 30); record in runs/signoff_1.rst
+signoff_1_vxu,2026-12-20,vxu,whole sign-off (clean checkout of 354e401),88.9,0.0,8.6,0,0,2286.6,21.6,FAIL on mutants alone (23 of 30); levels open
