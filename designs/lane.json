@@ -62,7 +62,8 @@
       "+test=dr3_bypass",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=queue_fill"
     ],
     "timescale": "1ns/1ps"
   },

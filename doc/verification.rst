@@ -38,6 +38,7 @@ file                             content
 ``tb/vxu_tb_timing.svh``         runs mask_bound, dr1, dr2 and dr3
 ``tb/vxu_tb_reset.svh``          runs reset_core and reset_axi
 ``tb/vxu_tb_registers.svh``      run axi
+``tb/vxu_tb_queues.svh``         run queue_fill
 ===============================  ==============================================
 
 A run is chosen with ``+test=NAME``, and ``+seed=N`` seeds the testbench's
@@ -165,7 +166,50 @@ random (seeds 1, 2)  2,400 renamed micro-ops of every kind and width,        DR-
                      credits and st_ready, register accesses with random
                      orders and stalls beside them, every register stored
                      at the end
+queue_fill           both issue queues of every lane full behind held        DR-2,
+                     beats, with each kind of micro-op in every entry and    interface
+                     more held at dispatch; beats released in either order;  reference,
+                     masked micro-ops waiting for a mask inside the reorder  sections 3
+                     window in entries 3 to 39; constant latency of an       and 6
+                     isolated add or multiply; ignored vo fields; load
+                     buffers refilled under narrow multiplies
 ===================  ======================================================  =================
+
+The queue_fill run places micro-ops in chosen queue entries from the ports.
+A lane allocates the lowest free entry of a queue (entries 0 to 19 for the
+ALU queue, 20 to 39 for the multiply queue), and every micro-op of a round
+reads a register whose LOAD beat is held back, so the n-th micro-op of a
+queue lands in entry n. Each round checks that all its micro-ops were
+accepted before the first beat was taken. The rounds are listed below.
+
+========================  ========================================================
+round                     entries
+========================  ========================================================
+mixed                     ADD to SRA, scalar, masked, masked scalar, compare and
+                          STORE in turn in the ALU queue, MUL in the same five
+                          forms in the multiply queue, widths 0 to 3 in turn
+scalar, masked, masked    one form in every entry of both queues
+scalar
+two gates (two rounds)    entries alternate between two held LOADs, and either
+                          beat is sent first
+mask wait (four rounds)   a compare waits behind a second LOAD and masked
+                          micro-ops on its tag, with every register ready, sit
+                          in the reorder window behind it, in ALU entries 3 to 19
+                          and multiply entries 20 to 39 over the four rounds
+========================  ========================================================
+
+In the first six rounds, eight more micro-ops wait at dispatch for credits
+and take the entries in the order in which they are freed. Every register
+written in a round is stored at its end.
+
+The same run also checks timing that the ports can see. An ADD or a MUL
+sent into an idle unit must complete a fixed number of cycles after its
+acceptance (17 and 19 cycles on the RTL), whether it follows the previous
+one at a fixed spacing or after 0 to 31 idle cycles. A compare, STORE or
+reserved micro-op with its masked bit set and a ``vo`` still waiting for a
+load beat must complete in the cycle after the LOAD before it. Load beats stream in
+while narrow multiplies hold the write slot, and the loaded registers are
+stored.
 
 A write to a counter takes effect on the AXI edge after its address and data
 are both held. ``STALL_COUNT`` is checked exactly against the stalled cycles

@@ -163,6 +163,7 @@ module vxu_tb;
   `include "vxu_tb_timing.svh"
   `include "vxu_tb_reset.svh"
   `include "vxu_tb_registers.svh"
+  `include "vxu_tb_queues.svh"
 
   // ==========================================================================
   // Clock and aclken
@@ -272,6 +273,7 @@ module vxu_tb;
       "dr2_wakeup":       run_dr2_wakeup();
       "dr3_bypass":       run_dr3_bypass();
       "axi":              run_axi();
+      "queue_fill":       run_queue_fill();
       "random":           run_random();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
