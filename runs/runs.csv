@@ -14,3 +14,5 @@ lane_place_2,2026-12-20,lane,placement (clean checkout of 354e401),57.8,0.0,-10.
 vxu_place_2,2026-12-20,vxu,placement (clean checkout of 354e401),60.4,0.0,-6.7,,not run,2046.1,19.8,upright macros; ideal clocks; lanes by their views
 signoff_1_lane,2026-12-20,lane,whole sign-off (clean checkout of 354e401),62.3,0.0,6.9,0,0,5048.3,54.0,FAIL on mutants alone (23 of 30); record in runs/signoff_1.rst
 signoff_1_vxu,2026-12-20,vxu,whole sign-off (clean checkout of 354e401),88.9,0.0,8.6,0,0,2286.6,21.6,FAIL on mutants alone (23 of 30); levels open
+signoff_2_lane,2026-12-20,lane,whole sign-off (clean checkout of a5ee8d9),62.3,0.0,6.9,0,0,5048.3,54.0,SIGNOFF PASS; record in runs/signoff_2.rst
+signoff_2_vxu,2026-12-20,vxu,whole sign-off (clean checkout of a5ee8d9),83.6,0.0,9.1,0,0,2266.4,19.8,SIGNOFF PASS; top utilization a listed miss of the project's own check

@@ -15,16 +15,16 @@ lane,timed_endpoints,28968
 lane,wire_length_um,213177
 vxu,bench_mask_path_cycles,6
 vxu,bench_uops_per_cycle,1
-vxu,cell_area_um2,2286.58
+vxu,cell_area_um2,2266.45
 vxu,core_area_um2,14162
 vxu,die_area_um2,61013.2
 vxu,excepted_endpoints,32
 vxu,exceptions,10
-vxu,hold_slack_ns,0.008571
+vxu,hold_slack_ns,0.00912
 vxu,max_delays_ns,13.333
 vxu,period_ns,1.111
-vxu,power_mw,141.994
-vxu,setup_slack_ns,0.088921
+vxu,power_mw,142.085
+vxu,setup_slack_ns,0.083593
 vxu,synth_cells,10396
 vxu,timed_endpoints,15742
-vxu,wire_length_um,179324
+vxu,wire_length_um,179785
