@@ -28,11 +28,18 @@ core clock                 900 MHz (1.111 ns)
 AXI4-Lite clock            450 MHz, divided from the core clock
 throughput                 one micro-op a cycle on independent adds
 lanes                      4, one hardened partition placed four times
-placed cells               about 114,500 (4 x 25,000 lane, 14,500 top)
+cells, lane                24,754 synthesized, 30,514 after routing
+cells, top                 10,396 synthesized, 14,920 after routing
 SRAM macros                15 (12 in the lanes, 3 in the top)
-issue queue entries        20 per queue and lane, accepted from 16 to 28
+issue queue entries        20 per queue and lane
 micro-ops held             at most 128
+die                        390.960 x 156.060 um (2.51:1)
 =========================  ===============================================
+
+The cell counts are those of the whole sign-off runs at commit a5ee8d9, and
+the die is derived in section 13.1. The queues hold 20 entries because that
+lane comes nearest to the 25,000 cells planned (24,757 cells at 20 entries
+against 25,441 at 21 in synthesis).
 
 Lane i holds bytes 8i to 8i+7 of each vector register, so for 8-, 16- and
 32-bit elements it holds elements 8i to 8i+7, 4i to 4i+3 and 2i to 2i+1. No
@@ -43,7 +50,8 @@ store beat's bytes 8i to 8i+7 come only from lane i.
 Throughput is measured by the testbench as ``FIGURE uops_per_cycle``, the
 micro-ops accepted over 4,096 cycles after the pipeline fills, divided by
 4,096, with a stream of independent adds, all outputs ready and all credits
-returned. It must be at least 1.0.
+returned. It must be at least 1.0, and both whole sign-off runs at commit
+a5ee8d9 measured 1.0.
 
 2 Organization
 ==============
@@ -194,17 +202,27 @@ the data path, a single-cycle path has (1,111 - 33) / 1.05 = 1,027 ps for
 clock-to-output, logic, wire and setup. The budgets of the loops and of the
 register file paths are derived in the same way in the table below. The
 macro's clock-to-data figure of 240 ps already contains its 10% derate, so
-these budgets are estimates. Local clock skew between the registers of a loop
-comes out of them and is measured at the first placement.
+the budgets of the register file paths are estimates.
 
-======================  ==============================  ========  ===========
-path                    derivation                      budget    measured
-======================  ==============================  ========  ===========
-select loop             (1,111 - 33) / 1.05             1,027 ps  see runs/
-EX loop                 (1,111 - 33) / 1.05             1,027 ps  see runs/
-R1 to macro address     (1,111 - 33 - 50) / 1.05        979 ps    see runs/
-macro data to R2        (1,111 - 33 - 240) / 1.05       798 ps    see runs/
-======================  ==============================  ========  ===========
+The loops were timed at SS on the placed lane of 20 entries, in its earlier
+outline of 82.026 x 115.560 um, under ideal clocks and with wires estimated
+from the placement (record "Lane placement with 21 queue entries", first
+column of its comparison). The register file paths were not reported on
+their own, so the worst setup slack of that placement (+56.3 ps) bounds
+them. The routed lane was timed at SS with its clock tree and extracted
+wires in the whole sign-off runs at commit a5ee8d9. Its worst setup slack,
++62.3 ps from ``u_pipe.bypass_b_q`` to ``u_pipe.wd_q[28]``, bounds every
+path of the lane. The loops were not reported on their own after routing.
+The slacks are listed below in ps.
+
+======================  ==============================  ========  ==============  ==============
+path                    derivation                      budget    placed          routed
+======================  ==============================  ========  ==============  ==============
+select loop             (1,111 - 33) / 1.05             1,027     +96.3           at least +62.3
+EX loop                 (1,111 - 33) / 1.05             1,027     +96.6           at least +62.3
+R1 to macro address     (1,111 - 33 - 50) / 1.05        979       at least +56.3  at least +62.3
+macro data to R2        (1,111 - 33 - 240) / 1.05       798       at least +56.3  at least +62.3
+======================  ==============================  ========  ==============  ==============
 
 4 Wakeup and scoreboards
 ========================
@@ -309,7 +327,8 @@ E+6       dependent masked micro-op selected
 The requirement is a select at most seven cycles after E. The path takes six,
 which leaves one cycle for a register added in timing closure. The testbench
 prints the select cycle minus E as a figure, with the compare's last lane in
-lane 3 and the consumer in lane 0, for each pair of element widths.
+lane 3 and the consumer in lane 0, for each pair of element widths. Both
+whole sign-off runs at commit a5ee8d9 measured 6 cycles.
 
 6 Reorder
 =========
@@ -416,8 +435,10 @@ ones. A read and a write of one address on one edge return the old word.
 The macros have 50 ps of setup and hold, so hold buffers are planned at all
 macro inputs. Their signal pins lie on M4 along one long edge. They have a
 typical view only, so they take a 10% derate, and any figure that rests on
-them is an estimate. For IR analysis each 64x64 macro draws 1.4 mW and each
-128x64 macro 1.8 mW at 900 MHz, which are also estimates.
+them is an estimate. The limits give the power check 1.4 mW for each 64x64
+macro and 1.8 mW for each 128x64 macro at 900 MHz, which are estimates as
+well. In the IR runs of the record "Static IR drop of the top and the lane",
+each macro of either kind drew about 6.9 mA, close to 4.8 mW at 0.7 V.
 
 9 Clocks
 ========
@@ -501,7 +522,7 @@ reference, section 8.
 11 Scan
 =======
 
-The design has full scan. ASAP7 SDFH flops are swapped in after synthesis,
+The design has full scan. ASAP7 SDFH flops are swapped in after the floorplan,
 and the clock gates stand behind a wrapper on ICGx1 with their test enable
 driven by ``scan_en``. In shift mode all clock gates are therefore open and
 the scan flops shift on ``clk`` at 10 ns.
@@ -511,13 +532,16 @@ The unit has 20 chains, listed below.
 ==========  ==========  =====================================================
 chains      count       path
 ==========  ==========  =====================================================
-4i to 4i+3  4 per lane  through lane i, ending in a flop of its port block
+4i to 4i+3  4 per lane  from a flop of lane i's port block, through lane i,
+                        to another flop of that port block
 16 to 19    4           through the top
 ==========  ==========  =====================================================
 
-Each lane chain ends in a top scan flop in its port block, so all of
-``scan_out`` is driven by top registers. The reset synchronizers are not on
-any chain.
+Each lane chain starts in a head flop and ends in a tail flop of its port
+block, so every lane scan port faces a register of the top and all of
+``scan_out`` is driven by top registers. The head and tail flops are plain
+flops, because they pass the chain's bit on D in both modes. The reset
+synchronizers are not on any chain.
 
 12 Ports and budgets
 ====================
@@ -547,14 +571,29 @@ The group "other" holds ``aclken``, ``scan_en``, ``scan_in`` and
 ``scan_out``. In the limits each port is driven by BUFx4_ASAP7_75t_L and
 loaded with 5 fF.
 
+The top's sign-off times the lanes by their views. In the whole sign-off
+runs at commit a5ee8d9 it meets setup at SS with +83.6 ps and hold at FF
+with +9.1 ps. The project's flat timing check of the same layouts, with
+every lane's extracted wires, meets setup at SS with +60.4 ps and hold at FF
+with +6.9 ps in both modes. The worst hold path at FF lies inside a lane, so
+the lane's own +6.9 ps sets it.
+
+Flat timing reads hold at the top's input registers a few picoseconds worse
+than the top alone, because the lanes' registers move the mean clock arrival
+that the port delays count from. With a hold margin of 2 ps in the top's
+repair, flat timing missed hold at FF by up to 1.2 ps on ``ld_data`` bits
+into the load registers of port blocks 0 and 1 and on ``aclken`` into two
+AXI4-Lite registers. The top's repair therefore keeps 10 ps of hold
+margin.
+
 12.2 Lane ports
 ---------------
 
 Each lane port except ``clk`` is registered inside the lane and faces a
 register of its port block, placed directly below it. One lane constraint set
 serves all four instances. It sets the clock's source latency at the lane's
-clock pin to the top's 250 ps share of insertion delay, and its first budget
-gives 40% of the period to the top side of each port, as derived below.
+clock pin to the top's 250 ps share of insertion delay, and gives 40% of the
+period to the top side of each port, as derived below.
 
 =====================================  ====================================
 figure                                 value
@@ -563,9 +602,15 @@ outside the lane, each direction       0.4 x 1,111 = 444 ps
 inside the lane, after uncertainty     1,111 - 444 - 33 = 634 ps
 =====================================  ====================================
 
-The budget is set once again from flat timing of the assembled unit with
-extracted parasitics. Each lane port's slack in each instance is reported
-against its budget before and after that rebudget (measured, see runs/).
+Flat timing of the assembled unit, with the extracted wires of both levels,
+reports each lane port's slack in each instance against this budget. The
+per-instance table is the record "Lane port budget slack". In the flat
+timing check of the layouts of the whole sign-off runs at commit a5ee8d9,
+every timed lane port met the budget in every instance at SS, with at least
+217.4 ps left (``uop_scalar`` of ``u_lane0``). ``scan_in`` had 271.3 to
+315.1 ps left. Before the scan head flops were added, it missed the budget
+by 162.6 to 172.7 ps. ``scan_en`` is held at 0 in the functional mode and is
+not timed there. The first budget was therefore kept.
 
 13 Floorplan
 ============
@@ -573,126 +618,251 @@ against its budget before and after that rebudget (measured, see runs/).
 13.1 Outline
 ------------
 
-The four lanes sit in a row along the north edge, all in orientation R0,
-separated by 6 um channels that hold no cells. The top logic and its macros
-form a strip along the south edge. A margin of 4 um lies between the core and
-each die edge.
+The four lanes sit in a row along the north edge of the core, all in
+orientation R0, separated by channels of 6.102 um that hold no cells. The
+top logic and the dispatch buffer macros form a strip of 38.07 um along the
+south edge. The core lies 4.050 um inside the north and south die edges,
+4.176 um inside the west edge, which puts lane 0 on the lane pin grid, and
+4.086 um inside the east edge.
 
-The sizes below are derived from cell counts at about 0.13 um2 a cell with
-scan flops. They are estimates, and are derived again from the first
-synthesized area before the outline joins the limits at RTL freeze.
+The outline was derived at RTL freeze from the synthesized area of the lane
+and the height of the upright dispatch buffer macros (Shendi-VXU outline).
+The growth at placement was measured on the first placed lane. The
+derivation is listed below.
 
-=====================================  ==========================================  ===========
-figure                                 derivation                                  measured
-=====================================  ==========================================  ===========
-lane cells                             25,000 x 0.13 = 3,250 um2                   see runs/
-lane macros                            3 x 8.36 x 28.0 = 702 um2
-lane outline at 54%                    (3,250 + 702) / 0.54 = 7,320 um2            see runs/
-lane size                              72 um x 100 um = 7,200 um2, 54.9%           see runs/
-row of lanes                           4 x 72 + 3 x 6 = 306 um
-top cells                              14,500 x 0.13 = 1,885 um2                   see runs/
-top macros                             3 x 8.36 x 33.6 = 843 um2
-top area at 52%                        (1,885 + 843) / 0.52 = 5,246 um2            see runs/
-strip height                           5,246 / 306 = 17.1 um, planned at 17.5 um   see runs/
-top utilization at 17.5 um             2,728 / (306 x 17.5) = 51%                  see runs/
-die width                              306 + 2 x 4 = 314 um
-die height                             100 + 17.5 + 2 x 4 = 125.5 um, about 126
-aspect                                 314 / 125.5 = 2.5
-=====================================  ==========================================  ===========
+=================================  ==========================================  ======================
+figure                             derivation                                  value
+=================================  ==========================================  ======================
+lane cells, synthesized            24,757 cells                                4,013.1 um2
+scan flops swapped in              7,056 x 0.0729                              514.4 um2
+lane cells after placement         (4,013.1 + 514.4) x 1.034                   4,681.4 um2
+lane macros                        3 x 8.36 x 28.0                             702.2 um2
+lane core at 54%                   (4,681.4 + 702.2) / 0.54                    9,970 um2
+lane core                          1,687 sites x 405 rows                      91.098 x 109.350 um
+lane                               core and one row above and below            91.098 x 109.890 um
+row of lanes                       4 x 91.098 + 3 x 6.102                      382.698 um
+strip                              33.630 + 1.200 + 12 x 0.270, 141 rows       38.070 um
+die width                          382.698 + 4.176 + 4.086                     390.960 um
+die height                         4.050 + 38.070 + 109.890 + 4.050            156.060 um
+aspect                             390.960 / 156.060                           2.51
+top strip at 52%                   2,708 / 0.52 / 382.7                        about 14 um
+=================================  ==========================================  ======================
+
+The strip is an upright macro's height (33.630 um, on the M4 grid 0.030 um
+above the core edge), its halo to the first row and twelve rows for the
+registers under lane 0's pins. The top's cells and macros at RTL freeze
+(2,708 um2) would fill a strip of only about 14 um at its 52% target, so the
+top's utilization is a listed miss.
 
 The top's utilization is the area of its cells and macros over the core area
 outside the lane outlines and channels, which is the strip. The sign-off
-command's figure counts the lanes as macros and is not this one.
+command's figure counts the lanes as macros and is not this one. The
+utilization aimed at and reached in the layouts of the whole sign-off runs
+at commit a5ee8d9 is listed below.
+
+=======  ======  ===============  ==========================
+level    aim     after placement  after routing
+=======  ======  ===============  ==========================
+lane     54%     54.0%            57.7%
+top      52%     19.8%            21.3%, a listed miss
+=======  ======  ===============  ==========================
+
+The figures after placement are those of the flow's placement report. The
+lane's figure after routing is its cell area after routing and its macros
+over its core, (5,048.3 + 702.2) / 9,961.6. It lies above the 54% aimed at,
+because the clock tree and the hold and port buffers are added after
+placement. The top's figure after routing is (2,266.4 + 842.7) / (382.698 x
+38.07), its cells after routing and its macros over the strip.
 
 13.2 Top strip
 --------------
 
-The three dispatch buffer macros are rotated to lie 33.6 um wide and 8.36 um
-tall. They are abutted side by side, 100.8 um in all, flush with the strip's
-south edge at its west end, near the dispatch input registers. Their pins face
-north into the logic, which needs R270 or a mirrored R90, since plain R90 turns
-the pin edge south. The 9.1 um above them hold about 33 rows of 0.27 um.
+The three dispatch buffer macros stand upright, 8.36 um wide and 33.6 um
+tall, flush with the strip's south edge at its west end. From west to east
+the west end holds the items listed below.
 
-The mask unit sits at the strip's centre, between lanes 1 and 2. A port block
-sits under each lane and holds that lane's micro-op, load, mask, credit and
-scan-end registers and its store FIFO. The completion merge is at the west end
-and the AXI4-Lite registers at the east end.
+============================  ==========  ==============================================
+item                          width       content
+============================  ==========  ==============================================
+dispatch band                 12.96 um    dispatch input registers, completion tag
+                                          read-ahead, completion merge
+pin channel                   4.32 um     no rows
+high copy                     8.36 um     micro-op bits 127:64, R0, pins west
+low copy                      8.36 um     micro-op bits 63:0, MY, pins east, back to
+                                          back with the high copy
+pin channel                   4.32 um     no rows
+steering band                 12.96 um    steering and its read-ahead
+pin channel                   4.32 um     no rows
+scalar copy                   8.36 um     scalar operands, R0, pins west
+============================  ==========  ==============================================
 
-Horizontal routing in the strip (M2, M4 and M6 over 17.5 um, with M4 blocked
-over the macros) is its scarcest resource, so the widest buses stay short. The
-dispatch input ends at the west end, and only the steering's broadcast crosses
-the strip. The macros block M1 to M4 only, so the load and store pins under
-lane 0 reach their port block on M5 and M7 over the macros.
+Every pin edge looks onto a channel without rows. The macros stand on a
+multiple of 0.048 um in y, so that their pins meet the M4 tracks, and the
+scalar copy stands on the same phase of the M5 tracks as the high copy. The
+rows above the macros hold the registers under lane 0's pins, so port block 0
+stands partly over the macros. A port block sits under each lane and holds
+that lane's micro-op, load, mask, credit and scan head and tail registers and
+its store FIFO. The mask unit sits at the strip's centre, between lanes 1 and
+2, and the AXI4-Lite registers at the east end.
 
-The rotated macros carry the floorplan's main risk. Their M4 pins then lie on
-a horizontal edge and are reached by M5 from above, and their M4 supply
-stripes run vertically. One rotated macro is placed and routed with strip
-logic before the rest of the top is built. If three well-founded attempts
-fail, the macros stand upright in a taller strip and the top's utilization is
-reported as a miss.
+The top routes signals on M2 to M7. The macros block M1 to M4, so every wire
+that crosses them runs on M6 and drops to M4 beside them. The pin channels
+were widened from 2.16 um to 4.32 um for those drops, and the global route
+holds back a fifth of each layer's tracks to spread them (record "Top clock
+tree, routing and GDS"). The steering sits between the two copies that it
+reads, so the dispatch buffer's read data do not cross the strip and only
+the steering's broadcast does.
+
+The macros were first turned on their side, to fit a strip of about
+17.5 um. That was given up after two routing attempts of one turned macro
+(record "Turned dispatch buffer macro: routing trial"). The first left 98 pins
+without access, because the pins lay 2 nm off the M4 tracks. On the grid,
+every pin was reached but 168 violations remained, all at the pin row. The
+cause lies in the macro's own geometry. Its M4 supply stripes end 24 nm from
+the pin edge, and a turned macro has all its pins on one M4 track, which only
+the kit's single V4 via can reach. The via's M4 landing then breaks the
+wide-metal, end-of-line and corner spacing at every pin, in every turned
+orientation and at every offset. The macros therefore stand upright, which
+was the planned fallback.
 
 13.3 Lane
 ---------
 
 The register file macros stand in the lane's northern part, flush with its
 edges. Copies A and B are stacked against the west edge (MY, pins east) over
-56 um, and copy C stands against the east edge (R0, pins west). The operand
-registers, bypass, ALU and multiplier lie between them, with the queues and
-the select near the read address pins. The port registers form a band along
-the south edge.
+about 56 um, and copy C stands against the east edge (R0, pins west). Copy B
+stands 0.080 um under copy A, the first M4 grid point that keeps the 0.072 um
+wide-metal spacing between their M4 obstructions (record "Lane clock tree,
+routing and views"). The operand registers, bypass, ALU and multiplier lie
+between the copies, with the queues and the select near the read address
+pins. The port registers form a band along the south edge.
 
 13.4 Pins and layers
 --------------------
 
 The pins are placed as listed below. West and east pins lie along the
-strip's 17.5 um, where their registers are. The load and store bytes 8i to
+strip's 38.07 um, where their registers are. The load and store bytes 8i to
 8i+7 and the scan ports of lane i lie under that lane. The tracks are counted
-along the edge at the layers' pitches.
+along the edge at the layers' pitches, over the strip's height, the die's
+width and the lane's width.
 
 ============================  =========  ========  ======  =======================
 group                         edge       layers    pins    tracks
 ============================  =========  ========  ======  =======================
-dispatch, completion          west       M4, M6    212     364 on M4, 273 on M6
-AXI4-Lite                     east       M4, M6    106     364 on M4, 273 on M6
-load, store, other, resets    south      M5, M7    566     6,541 on M5, 4,906 on M7
-``clk``                       south                1       centre of the edge
-lane ports, at the lane       south      M3, M5    250     2,000 on M3, 1,500 on M5
+dispatch, completion          west       M4, M6    212     793 on M4, 594 on M6
+AXI4-Lite                     east       M4, M6    106     793 on M4, 594 on M6
+load, store, other, resets    south      M5, M7    566     8,145 on M5, 6,108 on M7
+``clk``                       south      M5        1       centre of the edge
+lane ports, at the lane       south      M3, M5    256     2,530 on M3, 1,897 on M5
 ============================  =========  ========  ======  =======================
 
-The lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
-power.
+The lane's count includes its ``clk`` pin, which sits near the centre of its
+south edge. The lanes route signals on M2 to M6 and the top on M2 to M7. M8
+and M9 carry power.
 
 14 Power
 ========
 
-M8 and M9 carry the top's supply mesh over the whole die. M7 straps join it
-to the lanes' M6 straps, and the lanes have their supply pins on M6. Because
-the drops of the two levels add, the static IR-drop limit of 3% per rail is
-shared out as 1.0% in the lane and 2.0% in the top.
+M8 and M9 carry the top's supply mesh over the whole die, every 10.8 um for
+each net, and the top's supply pins lie on M9. M7 straps every 10.8 um join
+the mesh to the lanes' M6 straps and to the strip's M6 straps. The strip's
+M5 straps stand every 4.32 um for each net, so that every cell lies within
+2.16 um of a strap of its net. The rows over the dispatch buffer macros keep
+a strap of each net every 10.8 um, because their M2 and M4 tracks carry every
+wire across the west end, and the pin channels, which hold no rows, get no
+M5 straps. In the lane, the M5 straps stand every 4.32 um and the M6 straps
+every 8.64 um, and each register file macro has its own M5 straps every
+2.16 um for each net, joined to its M4 stripes and to the M6 straps. The
+lanes have their supply pins on M6.
 
-The macro power used for IR analysis comes to 3 x 1.4 = 4.2 mW a lane and
-3 x 1.8 = 5.4 mW in the top, 22.2 mW in all. The measured drops are recorded
-in runs/.
+Because the drops of the two levels add, the static IR-drop limit of 3% per
+rail is shared out as 1.0% in the lane and 2.0% in the top. The drops were
+measured with ideal supplies on each level's supply pins, in the whole
+sign-off runs at commit a5ee8d9. They are listed below.
+
+==========  =====  ======  ==================  ==============================================
+level       net    limit   drop                worst point
+==========  =====  ======  ==================  ==============================================
+lane        VDD    1.0%    0.749% (5.24 mV)    register file copy A
+lane        VSS    1.0%    0.776% (5.43 mV)    register file copy B
+top         VDD    2.0%    1.420% (9.94 mV)    load register of port block 0, in the rows
+                                               over the scalar copy
+top         VSS    2.0%    1.033% (7.23 mV)    low copy of the dispatch buffer
+==========  =====  ======  ==================  ==============================================
+
+The worst rails of the two levels add to 0.776% + 1.420% = 2.197% against
+the 3% limit. The top's run counts each lane at the 28.56 mW of the lane's
+own run, which gives 142.1 mW for the unit on the workload run. The macros'
+power rests on estimates, so every drop that they cause is an estimate as
+well. In the top's run of the record "Static IR drop of the top and the
+lane", the lanes' own nodes read up to 8.2 mV on VDD, so the two levels add
+to at most 13.4 mV (1.9%) at a lane's register file, inside the 3% limit.
 
 15 Clock distribution
 =====================
 
-The clock port lies at the centre of the south edge (x = 157 um). An
-H-shaped trunk reaches the clock pin at the centre of each lane's south edge
-(x = 40, 118, 196 and 274 um). Along the H, each lane pin lies 117 um of
-horizontal trunk from the port. The budgets are listed below.
+The clock port lies at the centre of the south edge, under the channel
+between lanes 1 and 2. The tree reaches the clock pin near the centre of each
+lane's south edge (x = 49.7, 146.9, 244.1 and 341.3 um) and the top's own
+sinks. The budgets are listed below.
 
-=================================  ========  ===================================  ===========
-figure                             limit     share                                measured
-=================================  ========  ===================================  ===========
-insertion, port to any clock pin   590 ps    250 trunk + 320 lane + 20 top        see runs/
-lane share from its clock pin      320 ps    each instance                        see runs/
-skew within a lane                 80 ps     lane tree                            see runs/
-skew across the hierarchy          100 ps    trunk 20 at most between lane pins   see runs/
-top registers                      20 ps     from the lanes' mean arrival         see runs/
-=================================  ========  ===================================  ===========
+=================================  ========  ===================================
+figure                             limit     share
+=================================  ========  ===================================
+insertion, port to any clock pin   590 ps    250 trunk + 320 lane + 20 top
+trunk, port to a lane clock pin    250 ps    each instance
+lane share from its clock pin      320 ps    each instance
+skew within a lane                 80 ps     lane tree
+skew across the hierarchy          100 ps    trunk 20 at most between lane pins
+top registers                      20 ps     from the lanes' mean arrival
+=================================  ========  ===================================
 
 The lane flops arrive at most 250 + 320 = 570 ps after the port, so top
 registers balanced within 20 ps of the lanes' mean arrive by 590 ps. The lanes
 are identical, so when a lane uses its whole 80 ps of skew, the trunk's
 arrivals at the four lane pins may differ by at most 100 - 80 = 20 ps.
+
+The tree builder takes each lane as one sink at its latest register, as its
+timing view gives it. The lane's own tree spreads its registers over about
+19 ps, so the lanes' mean arrival lies about 10 ps before that sink. The
+top's skew bound is set to 20 ps, which lines the lanes' latest registers up
+with the top's latest and places the top's registers around the lanes' mean
+(record "Top clock tree against the lanes' mean arrival"). A change to the
+lane's tree or to the top's spread will move them.
+
+The measured figures come from the project's clock check on the layouts of
+the whole sign-off runs at commit a5ee8d9. The check times both levels flat
+with their extracted wires and counts late arrivals from the ``clk`` port of
+the top, or from a lane's clock pin for the lane's own tree. Its limits bind
+at SS, and TT and FF are reported. The figures are listed below in ps.
+
+=================================  ======  ===============  ===============  ===============
+figure                             limit   SS               TT               FF
+=================================  ======  ===============  ===============  ===============
+trunk to ``u_lane0/clk``           250     150.0            113.4            92.4
+trunk to ``u_lane1/clk``           250     149.1            112.1            90.7
+trunk to ``u_lane2/clk``           250     145.9            108.9            87.6
+trunk to ``u_lane3/clk``           250     149.0            112.2            91.2
+spread of the lane pins            20      4.1              4.5              4.8
+lane's latest sink from its pin    320     204.3 to 205.3   150.4 to 151.0   120.3 to 120.6
+skew within a lane                 80      18.1             14.5             14.8
+lanes' mean arrival                        344.4            254.7            203.5
+top's own sinks, insertion                 343.7 to 363.7   251.2 to 271.0   198.2 to 217.5
+top's own sinks, skew                      20.0             19.8             19.3
+top's own sinks from the mean      20      -0.7 to +19.4    -3.5 to +16.4    -5.3 to +14.0
+latest sink                        590     363.7            271.0            217.5
+skew across the hierarchy          100     30.6             25.7             24.2
+=================================  ======  ===============  ===============  ===============
+
+Every limit is met at all three corners, and the clock check passes. The
+closest is the top's own sinks against the lanes' mean, which reach +19.4 ps
+at SS and leave 0.6 ps of the 20 ps limit. The lane's own clock check, which
+times the lane alone from its pin, reads its latest sink at 219.0 ps and its
+skew at 18.1 ps at SS.
+
+The flow's final summary of the top takes each lane's tree from its timing
+view and both sides at the midpoint of early and late arrival. It reads the
+top's own sinks at -1.0 to +20.1 ps from the lanes' mean at SS, 0.1 ps over
+the limit, and at -3.6 to +16.0 ps at TT and -5.9 to +13.2 ps at FF. The
+limit is judged by the clock check, because only the check times the lanes'
+extracted trees.

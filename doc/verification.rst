@@ -277,13 +277,39 @@ compare last in lane 3, consumer in lane 0    lanes run in lockstep from the por
                                               6)
 transfer on the second edge of a reset        in simulation without delays the first reset
                                               flop always asserts on the first edge
-edge on which CMPL_COUNT counts a completion  not fixed by the interface reference; after a
-                                              write the count is accepted for completions
-                                              counted one edge before, at or after the port
+edge on which CMPL_COUNT counts a completion  the interface reference fixes it, but the
+                                              testbench accepts a count one edge before, at
+                                              or after the port after a counter write
 STATUS in flight                              matched one edge either side of two core
                                               cycles before launch, and with a completion
                                               counted at its launch or at the port
 overlapping AXI4-Lite writes or reads         the unit answers one at a time, and the
                                               testbench issues one at a time
 scan shift                                    covered by the project's scan simulation
+============================================  ==============================================
+
+9 Surviving mutants
+===================
+
+The mutant checks of both levels pass. The mutants that survive in the
+second whole sign-off runs are listed below with the reason no test at the
+ports catches them.
+
+============================================  ==============================================
+mutant                                        reason
+============================================  ==============================================
+write enable of a register file copy stuck    the copy rewrites the last written word with
+at 1                                          its own value, since the write data changes
+                                              only with a real write
+extra read enables on copies A, B or C        reads that no output uses
+``md`` field of a multiply-queue entry        only MUL is steered to that queue, and only
+                                              compares read ``md``
+reset of ``r2_cmp_q`` lost                    the register clears within two cycles of any
+                                              reset, and every reset lasts four cycles
+``scan_tail_q`` inverted                      the interface reference gives ``scan_out`` no
+                                              value in functional mode, and after stitching
+                                              it is the last chain flop's state
+write data taken without ``axi_wready``       seen only when a master offers the next
+                                              write's data while a write is held, which the
+                                              testbench never does
 ============================================  ==============================================

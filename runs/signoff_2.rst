@@ -19,8 +19,8 @@ summaries equal line for line.
 
 Three changes separate these runs from the first ones (record "First whole
 sign-off runs of both levels"). The top's tree has a skew bound of 20 ps and
-its repair keeps 10 ps of hold margin (record "Top clock tree centred on the
-lanes' mean"). The scan check counts the port blocks' plain head flops. The
+its repair keeps 10 ps of hold margin (record "Top clock tree against the
+lanes' mean arrival"). The scan check counts the port blocks' plain head flops. The
 bench has a twelfth run, queue_fill, which fills both issue queues of every
 lane.
 

@@ -14,7 +14,8 @@ kept with its name and polarity and the instantiated clock gates kept
 (``make synth-lane synth-vxu``). The top was synthesized with the lane as
 a block, timed by the lane's slow view. The counts come from the
 synthesis report of each level (``build/*/synth/counts.txt``), where
-logic cells leave out buffers, ties and blocks.
+cells include the blocks (the lane's three macros, the top's three macros
+and four lanes) and logic cells leave out buffers, ties and blocks.
 
 2 Queue sizing
 ==============
