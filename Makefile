@@ -259,7 +259,7 @@ handoff: final-lane views-lane final-vxu
 	cp $(BUILD)/vxu/routed.spef $(HANDOFF)/spef/vxu.spef
 	cp constraints/lane_func.sdc constraints/lane_shift.sdc constraints/vxu_func.sdc constraints/vxu_shift.sdc $(HANDOFF)/sdc/
 	cp $(BUILD)/lane/views/vxu_lane_views.sdc $(HANDOFF)/sdc/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/vxu $(BUILD)/eq $(BUILD)/signoff-* $(STAMPS)
