@@ -25,3 +25,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 54% utilization, 10,011 um2 on the site grid
+max = 10050

@@ -91,3 +91,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_uops_per_cycle"     # FIGURE uops_per_cycle from the sustained workload
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: lanes at 54%, top at 52%, 6.1 um channels, 2.5:1
+max = 52300
