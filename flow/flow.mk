@@ -245,6 +245,36 @@ $(LANE_OUT)/reports/route_trial.summary: $(LANE_OUT)/placed.odb flow/common/rout
 $(VXU_OUT)/reports/route_trial.summary: $(VXU_OUT)/placed.odb flow/common/route_trial.tcl
 	$(call flow_run,flow/common/route_trial.tcl,$(VXU_OUT),$(VXU_ENV) FLOW_LEVEL=vxu,route_trial)
 
+# One turned dispatch buffer macro with a flop at every pin, routed with
+# pin-wide escape stubs, with stubs as wide as the via landing, and without
+# stubs. Each state is also streamed for the sign-off deck: the stubs alone
+# before routing (escaped.gds) and the routed window (routed.gds).
+ESCAPE_OUT    := $(BUILD)/pin-escape
+ESCAPE_INPUTS := flow/vxu/escape_window.tcl flow/vxu/pin_escape.tcl flow/vxu/settings.tcl \
+                 flow/vxu/backend.tcl flow/common/setup.tcl flow/common/tap.tcl
+
+define escape_window
+$(ESCAPE_OUT)/$(1)/routed.def: $(ESCAPE_INPUTS)
+	@mkdir -p $$(@D)
+	env FLOW_OUT=$$(abspath $$(@D)) FLOW_ESCAPE=$(2) $(3) $$(PNR) flow/vxu/escape_window.tcl \
+	  > $$(@D)/run.log 2>&1 || { tail -40 $$(@D)/run.log; exit 1; }
+	@cat $$(@D)/escape_window.summary
+endef
+
+$(eval $(call escape_window,escaped,1,))
+$(eval $(call escape_window,wide,1,FLOW_ESCAPE_WIDTH=0.046))
+$(eval $(call escape_window,bare,0,))
+
+$(ESCAPE_OUT)/%/escaped.def: $(ESCAPE_OUT)/%/routed.def ;
+.SECONDARY: $(ESCAPE_OUT)/escaped/escaped.def $(ESCAPE_OUT)/wide/escaped.def
+
+$(ESCAPE_OUT)/%.gds: $(ESCAPE_OUT)/%.def flow/common/gds.py
+	$(call flow_gds,$<,$@,escape_window,,)
+
+.PHONY: escape-window
+escape-window: $(addprefix $(ESCAPE_OUT)/,escaped/escaped.gds escaped/routed.gds \
+                 wide/escaped.gds wide/routed.gds bare/routed.gds)
+
 # ----------------------------------------------------------------------------
 # Floorplan targets
 # ----------------------------------------------------------------------------

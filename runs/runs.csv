@@ -16,3 +16,4 @@ signoff_1_lane,2026-12-20,lane,whole sign-off (clean checkout of 354e401),62.3,0
 signoff_1_vxu,2026-12-20,vxu,whole sign-off (clean checkout of 354e401),88.9,0.0,8.6,0,0,2286.6,21.6,FAIL on mutants alone (23 of 30); levels open
 signoff_2_lane,2026-12-20,lane,whole sign-off (clean checkout of a5ee8d9),62.3,0.0,6.9,0,0,5048.3,54.0,SIGNOFF PASS; record in runs/signoff_2.rst
 signoff_2_vxu,2026-12-20,vxu,whole sign-off (clean checkout of a5ee8d9),83.6,0.0,9.1,0,0,2266.4,19.8,SIGNOFF PASS; top utilization a listed miss of the project's own check
+strip_trial_3,2026-12-20,vxu,detailed route (window),,,,,348,,,turned macro with M4 pin escapes; pin-wide stubs break the deck (M4.W.5 M4.W.3 M4.AUX.3) and landing-wide stubs the LEF spacing at the stripe ends; the router removed all 210 stubs; record in runs/strip_trial_3.rst

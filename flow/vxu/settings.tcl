@@ -193,6 +193,34 @@ set setup_margin           0
 set trial_margin           2.0
 
 # ----------------------------------------------------------------------------
+# Pin escape of turned macros
+# ----------------------------------------------------------------------------
+
+# Turned, every pin of a dispatch buffer macro sits on one M4 track, 24 nm
+# beyond the ends of the macro's 0.096 um M4 supply stripes. Each connected
+# pin gets a stub of M4 as wide as the pin, run across the pin edge, and a V4
+# at its far end on the first M4 track whose via landing clears the stripe
+# ends by more than M4's wide-metal spacing. Landings of neighbouring pins
+# closer than M4's end-to-end spacing go one track further out. The stub is
+# as wide as the pin unless escape_width is raised.
+set escape_layer           M4
+set escape_via             VIA45
+set escape_width           0.024
+set escape_end_to_end      0.040
+
+# Turned macros stand with their pin centres on both the M4 and the M5
+# tracks, at these offsets above a multiple of macro_y_grid.
+set turned_x_phase         0.024
+set turned_y_phase         0.016
+
+# Escape window: one turned macro along the south edge of a strip of 59 rows
+# (15.93 um), a flop at every signal pin and a core margin on each side
+set window_orient          MYR90
+set window_rows            59
+set window_margin          2.0
+set window_flop            DFFHQNx1_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
