@@ -231,13 +231,16 @@ check-clock-demo:
 # ----------------------------------------------------------------------------
 .PHONY: flat-timing flat-timing-demo
 
-FLAT_SDC_func  ?= constraints/vxu_func.sdc
-FLAT_SDC_shift ?= constraints/vxu_shift.sdc
+FLAT_SDC_func       ?= constraints/vxu_func.sdc
+FLAT_SDC_shift      ?= constraints/vxu_shift.sdc
+FLAT_LANE_SDC_func  ?= constraints/lane_func.sdc
+FLAT_LANE_SDC_shift ?= constraints/lane_shift.sdc
 
 # Setup and hold at the slow corner and hold at the fast one, each mode and
 # corner in a session of its own. Every session runs before the verdict.
 flat-timing:
-	$(call require,$(FLAT_SDC_func) $(FLAT_SDC_shift) $(LANE_LEF) $(LANE_LIB))
+	$(call require,$(FLAT_SDC_func) $(FLAT_SDC_shift) $(FLAT_LANE_SDC_func) $(FLAT_LANE_SDC_shift) \
+	  $(LANE_LEF) $(LANE_LIB))
 	@rm -rf $(CHECKS)/flat
 	$(call timing_data,lane,$(CHECKS)/flat/data/lane,$(CHECK_LANE_FLAT_DEF),$(CHECK_LANE_SPEF))
 	$(call timing_data,vxu,$(CHECKS)/flat/data/vxu,$(CHECK_VXU_FLAT_DEF),$(CHECK_VXU_SPEF))
@@ -245,11 +248,12 @@ flat-timing:
 	@failed=""; \
 	for session in slow:func slow:shift fast:func fast:shift; do \
 	  corner=$${session%%:*}; mode=$${session#*:}; \
-	  sdc=$(FLAT_SDC_func); [ $$mode = shift ] && sdc=$(FLAT_SDC_shift); \
+	  sdc=$(FLAT_SDC_func); lane_sdc=$(FLAT_LANE_SDC_func); \
+	  [ $$mode = shift ] && { sdc=$(FLAT_SDC_shift); lane_sdc=$(FLAT_LANE_SDC_shift); }; \
 	  env $(CHECK_ENV) CHECK_LEVEL=vxu CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	    CHECK_LANE_DATA=$(CHECKS)/flat/data/lane CHECK_TOP_DATA=$(CHECKS)/flat/data/vxu \
-	    CHECK_SDC=$$sdc CHECK_LANE_SDC=constraints/lane_func.sdc \
-	    CHECK_REPORTS=$(CHECKS)/flat/$${corner}_$$mode CHECK_BUDGET_OUT=$(FLAT_BUDGETS) \
+	    CHECK_SDC=$$sdc CHECK_LANE_SDC=$$lane_sdc \
+	    CHECK_REPORTS=$(CHECKS)/flat/$${corner}_$$mode CHECK_BUDGET_OUT=$(CHECKS)/flat/budgets \
 	    $(PNR) checks/flat_timing.tcl > $(CHECKS)/flat/$${corner}_$$mode.log 2>&1 \
 	    || failed="$$failed $${corner}_$$mode"; \
 	  sed -n '/^mode/,$$p' $(CHECKS)/flat/$${corner}_$$mode.log; \
@@ -257,6 +261,7 @@ flat-timing:
 	    || { tail -20 $(CHECKS)/flat/$${corner}_$$mode.log; \
 	         failed="$$failed $${corner}_$$mode"; }; \
 	done; \
+	$(PYTHON) checks/budget_table.py $(CHECKS)/flat/budgets $(FLAT_BUDGETS) || failed="$$failed budgets"; \
 	if [ -n "$$failed" ]; then echo "flat timing failed in:$$failed"; exit 1; fi
 
 # A clock period cut to 300 ps must fail setup.

@@ -61,40 +61,66 @@ foreach check $checks {
 # Lane port budgets
 # ----------------------------------------------------------------------------
 
-# Each lane port is compared with the budget of the lane constraints, in
-# the functional mode at the slow corner. An input's slack is the arrival
-# that the lane constraints allow at the pin (the lane's mean clock arrival
-# plus the budget) minus the latest flat arrival there. An output's slack is
-# the earliest flat required time at the pin minus the time that the lane
-# constraints require (mean arrival plus period, less setup uncertainty and
-# the budget). Arrivals are taken at the first cells inside the lane and
-# required times at the lane's driving cell, so the lane's own wire to the
-# pin is counted outside.
-if {$mode eq "func" && $corner eq "slow" && [info exists ::env(CHECK_BUDGET_OUT)]} {
+# Each lane port is compared with the budgets of the lane constraints of the
+# same mode. Setup is taken at the slow corner and hold at every corner. The
+# lane's mean clock arrival is taken late for setup and early for hold, as
+# the lane's own timing takes its reference pin.
+#   input setup    mean + max budget - latest flat arrival
+#   input hold     earliest flat arrival - (mean + min budget)
+#   output setup   latest flat required time - (mean + period - setup uncertainty - max budget)
+#   output hold    (mean + hold uncertainty - min budget) - earliest flat required time
+# The outside delay that each side takes is listed with it. Arrivals are taken
+# at the first cells inside the lane and required times at the lane's driving
+# cell, so the lane's own wire to the pin is counted outside.
+if {[info exists ::env(CHECK_BUDGET_OUT)]} {
   set handle [open $::env(CHECK_LANE_SDC)]
   set lane_sdc [read $handle]
   close $handle
-  if {![regexp {set input_budgets \{(.*?)\n\}} $lane_sdc -> input_budgets]
-      || ![regexp {set output_budgets \{(.*?)\n\}} $lane_sdc -> output_budgets]
-      || ![regexp {set_clock_uncertainty -setup ([\d.]+)} $lane_sdc -> uncertainty]} {
-    error "flat: budgets or setup uncertainty not found in $::env(CHECK_LANE_SDC)"
+
+  # Budget tables: interface, ports, max and, where given, min (else 0)
+  proc budget_table {sdc name} {
+    if {![regexp "set $name \\{(.*?)\\n\\}" $sdc -> body]} {
+      error "flat: $name not found in the lane constraints"
+    }
+    set table {}
+    foreach line [split $body \n] {
+      set line [string trim $line]
+      if {$line eq ""} {
+        continue
+      }
+      if {[catch {llength $line} length] || $length ni {3 4}
+          || ![string is double -strict [lindex $line 2]]} {
+        error "flat: budget line not understood: $line"
+      }
+      set min [expr {$length == 4 ? [lindex $line 3] : 0}]
+      lappend table [list [lindex $line 0] [lindex $line 1] [lindex $line 2] $min]
+    }
+    return $table
+  }
+  set input_budgets  [budget_table $lane_sdc input_budgets]
+  set output_budgets [budget_table $lane_sdc output_budgets]
+  if {![regexp {set_clock_uncertainty -setup ([\d.]+)} $lane_sdc -> setup_uncertainty]
+      || ![regexp {set_clock_uncertainty -hold ([\d.]+)} $lane_sdc -> hold_uncertainty]} {
+    error "flat: clock uncertainty not found in $::env(CHECK_LANE_SDC)"
   }
   set period [get_property [get_clocks clk] period]
 
-  # Budget of a port, from the first interface whose pattern matches it
+  # Interface and budgets of a port, from the first interface that matches
   proc port_budget {port budgets} {
-    foreach {interface patterns budget} $budgets {
+    foreach entry $budgets {
+      lassign $entry interface patterns max min
       foreach pattern $patterns {
         if {[string match $pattern $port]} {
-          return $budget
+          return [list $interface $max $min]
         }
       }
     }
-    return ""
+    return {}
   }
 
-  # Latest arrival and earliest required time of a lane pin's inner net
-  proc pin_times {lane bit direction} {
+  # Arrivals and required times of a lane pin's inner net, one list each
+  # for late and early
+  proc pin_times {lane bit direction check} {
     set net [get_nets -quiet [string map {[ \\[ ] \\]} $lane/$bit]]
     if {$net eq ""} {
       return {}
@@ -105,32 +131,55 @@ if {$mode eq "func" && $corner eq "slow" && [info exists ::env(CHECK_BUDGET_OUT)
         continue
       }
       foreach edge {rise fall} {
-        set arrival [get_property $pin arrival_max_$edge]
-        set slack   [get_property $pin slack_max_$edge]
+        set arrival [get_property $pin arrival_${check}_$edge]
+        set slack   [get_property $pin slack_${check}_$edge]
         if {![string is double -strict $arrival] || ![string is double -strict $slack]
             || abs($arrival) > 1e9 || abs($slack) > 1e9} {
           continue
         }
-        lappend times [list $arrival [expr {$arrival + $slack}]]
+        set required [expr {$check eq "max" ? $arrival + $slack : $arrival - $slack}]
+        lappend times [list $arrival $required]
       }
     }
     return $times
   }
 
+  # Worse of two figures where a smaller one is worse; empty means untimed
+  proc worse {old new} {
+    if {$old eq ""} {
+      return $new
+    }
+    if {$new eq ""} {
+      return $old
+    }
+    return [expr {min($old, $new)}]
+  }
+  proc larger {old new} {
+    if {$old eq ""} {
+      return $new
+    }
+    if {$new eq ""} {
+      return $old
+    }
+    return [expr {max($old, $new)}]
+  }
+
   set rows {}
   foreach lane $lanes {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-      if {[string match $lane/* [get_full_name $pin]]} {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
+    foreach check {max min} {
+      set total 0.0
+      set count 0
+      foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match $lane/* [get_full_name $pin]]} {
+          set total [expr {$total + [get_property $pin arrival_${check}_rise]}]
+          incr count
+        }
       }
+      if {$count == 0} {
+        error "flat: no registers found in $lane"
+      }
+      set mean($check) [expr {$total / $count}]
     }
-    if {$count == 0} {
-      error "flat: no registers found in $lane"
-    }
-    set mean [expr {$total / $count}]
 
     foreach pin [get_pins $lane/*] {
       set bit [string range [get_full_name $pin] [string length $lane/] end]
@@ -143,96 +192,75 @@ if {$mode eq "func" && $corner eq "slow" && [info exists ::env(CHECK_BUDGET_OUT)
       if {$budget eq ""} {
         error "flat: lane port $port has no budget in the lane constraints"
       }
-      set slack ""
-      foreach time [pin_times $lane $bit [expr {$direction eq "input" ? "input" : "output"}]] {
+      lassign $budget interface max_budget min_budget
+      set inner [expr {$direction eq "input" ? "input" : "output"}]
+
+      # Setup at the slow corner
+      set setup ""
+      set outside_max ""
+      if {$corner eq "slow"} {
+        foreach time [pin_times $lane $bit $inner max] {
+          lassign $time arrival required
+          if {$direction eq "input"} {
+            set delay [expr {$arrival - $mean(max)}]
+          } else {
+            set delay [expr {$mean(max) + $period - $setup_uncertainty - $required}]
+          }
+          set setup [worse $setup [expr {$max_budget - $delay}]]
+          set outside_max [larger $outside_max $delay]
+        }
+      }
+
+      # Hold at every corner
+      set hold ""
+      set outside_min ""
+      foreach time [pin_times $lane $bit $inner min] {
         lassign $time arrival required
         if {$direction eq "input"} {
-          set value [expr {$mean + $budget - $arrival}]
+          set delay [expr {$arrival - $mean(min)}]
         } else {
-          set value [expr {$required - ($mean + $period - $uncertainty - $budget)}]
+          set delay [expr {$mean(min) + $hold_uncertainty - $required}]
         }
-        if {$slack eq "" || $value < $slack} {
-          set slack $value
-        }
+        set hold [worse $hold [expr {$delay - $min_budget}]]
+        set outside_min [expr {$outside_min eq "" ? $delay : min($outside_min, $delay)}]
       }
+
       set key [list $port $direction $lane]
-      if {![dict exists $rows $key]} {
-        dict set rows $key [list $budget $slack 1]
-      } else {
-        lassign [dict get $rows $key] budget worst bits
-        if {$worst eq "" || ($slack ne "" && $slack < $worst)} {
-          set worst $slack
+      if {[dict exists $rows $key]} {
+        lassign [dict get $rows $key] - - - - bits old_setup old_hold old_max old_min
+        set setup       [worse $old_setup $setup]
+        set hold        [worse $old_hold $hold]
+        set outside_max [larger $old_max $outside_max]
+        if {$old_min ne ""} {
+          set outside_min [expr {$outside_min eq "" ? $old_min : min($old_min, $outside_min)}]
         }
-        dict set rows $key [list $budget $worst [incr bits]]
+        incr bits
+      } else {
+        set bits 1
       }
+      dict set rows $key [list $interface $max_budget $min_budget {} $bits $setup $hold $outside_max $outside_min]
     }
   }
 
-  # CSV, one line for each port and instance
-  set csv_file $::env(CHECK_BUDGET_OUT).csv
+  # One line for each port and instance. checks/budget_table.py joins the
+  # sessions into the table.
+  proc figure {value} {
+    expr {$value eq "" ? "untimed" : [format %.1f $value]}
+  }
+  file mkdir $::env(CHECK_BUDGET_OUT)
+  set csv_file $::env(CHECK_BUDGET_OUT)/${mode}_$corner.csv
   set handle [open $csv_file w]
   puts $handle "# Generated by checks/flat_timing.tcl. Lane: $lane_source. Top: $top_source."
-  puts $handle "port,direction,instance,bits,budget_ps,budget_slack_ps"
+  puts $handle "# Lane constraints: $::env(CHECK_LANE_SDC). Mode $mode, corner $corner."
+  puts $handle "port,direction,interface,instance,bits,max_budget_ps,min_budget_ps,setup_slack_ps,hold_slack_ps,outside_max_ps,outside_min_ps"
   dict for {key value} $rows {
     lassign $key port direction lane
-    lassign $value budget slack bits
-    puts $handle [join [list $port $direction $lane $bits $budget \
-      [expr {$slack eq "" ? "untimed" : [format %.1f $slack]}]] ,]
+    lassign $value interface max_budget min_budget - bits setup hold outside_max outside_min
+    puts $handle [join [list $port $direction $interface $lane $bits $max_budget $min_budget \
+      [figure $setup] [figure $hold] [figure $outside_max] [figure $outside_min]] ,]
   }
   close $handle
-
-  # Table, one row for each port
-  set ports {}
-  dict for {key value} $rows {
-    lassign $key port direction
-    if {[lsearch -exact $ports [list $port $direction]] < 0} {
-      lappend ports [list $port $direction]
-    }
-  }
-  set rule "====================  ======  ======  ========  ========  ========  ========"
-  set lines [list \
-    ".. ==========================================================================" \
-    ".. [file tail $::env(CHECK_BUDGET_OUT)].rst : generated by checks/flat_timing.tcl" \
-    ".. ==========================================================================" \
-    "" \
-    "=========================" \
-    "Lane port budget slack" \
-    "=========================" \
-    "" \
-    "1 Slack by port and instance" \
-    "============================" \
-    "" \
-    "For the lane, $lane_source." \
-    "For the top, $top_source." \
-    "Timing is flat, in the functional mode at the slow corner. An input's slack" \
-    "is the arrival that the lane constraints allow at the pin minus the latest" \
-    "flat arrival. An output's slack is the earliest flat required time at the" \
-    "pin minus the time that the lane constraints require. Each entry is the" \
-    "worst bit of the port, in ps, and a negative slack means that the outside" \
-    "path takes more than the budget." \
-    "" \
-    "The slack of each lane port in each instance is listed below." \
-    "" \
-    $rule \
-    [format "%-20s  %-6s  %6s  %8s  %8s  %8s  %8s" port dir budget u_lane0 u_lane1 u_lane2 u_lane3] \
-    $rule]
-  foreach entry [lsort -index 0 $ports] {
-    lassign $entry port direction
-    set cells {}
-    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-      set value [dict get $rows [list $port $direction $lane]]
-      set slack [lindex $value 1]
-      lappend cells [expr {$slack eq "" ? "untimed" : [format %.1f $slack]}]
-    }
-    set budget [lindex [dict get $rows [list $port $direction u_lane0]] 0]
-    lappend lines [format "%-20s  %-6s  %6s  %8s  %8s  %8s  %8s" "``$port``" \
-      [expr {$direction eq "input" ? "in" : "out"}] $budget {*}$cells]
-  }
-  lappend lines $rule
-  set handle [open $::env(CHECK_BUDGET_OUT).rst w]
-  puts $handle [join $lines \n]
-  close $handle
-  lappend summary [format "%-28s %s" "port budgets" "$csv_file, $::env(CHECK_BUDGET_OUT).rst"]
+  lappend summary [format "%-28s %s" "port budgets" $csv_file]
 }
 
 # ----------------------------------------------------------------------------

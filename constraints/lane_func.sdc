@@ -12,8 +12,8 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# The top's trunk takes 250 ps from the unit's clock port to the lane's clock pin.
-set_clock_latency -source 250 [get_clocks clk]
+# The top's trunk to the lane's clock pin, measured at SS with its margin
+set_clock_latency -source 165 [get_clocks clk]
 
 # Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
@@ -27,36 +27,38 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every lane port faces a port block register in the top. The first budget
-# leaves 40% of the period to each side outside the lane (444 ps).
+# Every lane port faces a port block register in the top. The budgets are
+# the outside delays that flat timing measured across all four instances,
+# the latest with its margin added and the earliest with its margin taken
+# off.
 set outside [at_mean_arrival clk]
 
-# Inputs           ports                                  budget
+# Inputs           ports                                  max     min
 set input_budgets {
-  micro-op         {uop_*}                                444
-  load-write       {ldw_*}                                444
-  mask             {msk_*}                                444
-  store-credit     {std_credit}                           444
-  control          {rst_n scan_en scan_in*}               444
+  micro-op         {uop_*}                                270      15
+  load-write       {ldw_*}                                240      15
+  mask             {msk_*}                                265      15
+  store-credit     {std_credit}                           150      20
+  control          {rst_n scan_en scan_in*}               210      20
 }
 
-# Outputs          ports                                  budget
+# Outputs          ports                                  max     min
 set output_budgets {
-  credits          {crd_*}                                444
-  store            {std_valid std_data*}                  444
-  compare          {cmp_*}                                444
-  completion       {done_*}                               444
-  scan             {scan_out*}                            444
+  credits          {crd_*}                                240     -35
+  store            {std_valid std_data*}                  225     -60
+  compare          {cmp_*}                                235     -55
+  completion       {done_*}                               235       0
+  scan             {scan_out*}                            190     -90
 }
 
-foreach {interface ports budget} $input_budgets {
-  set_input_delay {*}$outside -max $budget [get_ports $ports]
-  set_input_delay {*}$outside -min 0 [get_ports $ports]
+foreach {interface ports max min} $input_budgets {
+  set_input_delay {*}$outside -max $max [get_ports $ports]
+  set_input_delay {*}$outside -min $min [get_ports $ports]
 }
 
-foreach {interface ports budget} $output_budgets {
-  set_output_delay {*}$outside -max $budget [get_ports $ports]
-  set_output_delay {*}$outside -min 0 [get_ports $ports]
+foreach {interface ports max min} $output_budgets {
+  set_output_delay {*}$outside -max $max [get_ports $ports]
+  set_output_delay {*}$outside -min $min [get_ports $ports]
 }
 
 # ----------------------------------------------------------------------------

@@ -591,26 +591,80 @@ margin.
 
 Each lane port except ``clk`` is registered inside the lane and faces a
 register of its port block, placed directly below it. One lane constraint set
-serves all four instances. It sets the clock's source latency at the lane's
-clock pin to the top's 250 ps share of insertion delay, and gives 40% of the
-period to the top side of each port, as derived below.
+serves all four instances. Its first budget gave 40% of the period
+(444 ps) to the top side of every port, with no minimum delay, and took the
+clock's source latency at the lane pin as the planned trunk share of 250 ps.
+It was rebudgeted once, from the flat timing check of the assembled unit
+with the extracted wires of both levels (the layouts of the whole sign-off
+runs at commit a5ee8d9, record "Lane port rebudget").
 
-=====================================  ====================================
-figure                                 value
-=====================================  ====================================
-outside the lane, each direction       0.4 x 1,111 = 444 ps
-inside the lane, after uncertainty     1,111 - 444 - 33 = 634 ps
-=====================================  ====================================
+Each budget counts from the lane's mean clock arrival. The maximum of an
+interface is the latest outside delay that flat timing measured at SS in
+any of the four instances, with a margin added. The minimum is the
+earliest outside delay at SS or FF, with a margin taken off. The margins
+are derived below.
 
-Flat timing of the assembled unit, with the extracted wires of both levels,
-reports each lane port's slack in each instance against this budget. The
-per-instance table is the record "Lane port budget slack". In the flat
-timing check of the layouts of the whole sign-off runs at commit a5ee8d9,
-every timed lane port met the budget in every instance at SS, with at least
-217.4 ps left (``uop_scalar`` of ``u_lane0``). ``scan_in`` had 271.3 to
-315.1 ps left. Before the scan head flops were added, it missed the budget
-by 162.6 to 172.7 ps. ``scan_en`` is held at 0 in the functional mode and is
-not timed there. The first budget was therefore kept.
+=======================================  ======================================
+margin                                   derivation
+=======================================  ======================================
+clock window, both                       20 ps, the top's registers may lie
+                                         anywhere within 20 ps of the lanes'
+                                         mean arrival (section 15)
+extraction and OCV, maximum              5% of the outside delay
+growth at ECO, maximum                   5% of the outside delay
+extraction and OCV, minimum              5 ps, about 10% of the earliest
+                                         input arrival
+maximum budget                           latest + 20 ps + 10%, rounded up to
+                                         5 ps
+minimum budget                           earliest - 25 ps, rounded down to
+                                         5 ps
+=======================================  ======================================
+
+The budgets of the functional mode and the instance that set each are
+listed below in ps. An output's outside delay is the period less the setup
+uncertainty less the latest required time at the lane pin, and its minimum
+is the hold requirement that the port block's register sets at the pin,
+less the hold uncertainty, both counted from the lanes' mean.
+
+==============  ===  ======  ==========================  ======  ======  ==========================  ======
+interface       dir  latest  set by                      max     early   set by                      min
+==============  ===  ======  ==========================  ======  ======  ==========================  ======
+micro-op        in   226.6   ``u_lane0`` ``uop_scalar``  270     41.9    ``u_lane2`` ``uop_scalar``  15
+load-write      in   198.2   ``u_lane3`` ``ldw_valid``   240     43.0    ``u_lane2`` ``ldw_preg``    15
+mask            in   221.2   ``u_lane3`` ``msk_bits``    265     43.4    ``u_lane2`` ``msk_tag``     15
+store-credit    in   114.3   ``u_lane2`` ``std_credit``  150     45.4    ``u_lane1`` ``std_credit``  20
+control         in   172.7   ``u_lane0`` ``scan_in``     210     45.0    ``u_lane2`` ``scan_in``     20
+credits         out  198.3   ``u_lane2`` ``crd_alu``     240     -7.7    ``u_lane1`` ``crd_load``    -35
+store           out  184.5   ``u_lane2`` ``std_data``    225     -31.4   ``u_lane1`` ``std_data``    -60
+compare         out  194.5   ``u_lane3`` ``cmp_bits``    235     -26.1   ``u_lane1`` ``cmp_bits``    -55
+completion      out  194.7   ``u_lane3`` ``done_valid``  235     27.1    ``u_lane1`` ``done_valid``  0
+scan            out  150.6   ``u_lane2`` ``scan_out``    190     -63.6   ``u_lane3`` ``scan_out``    -90
+==============  ===  ======  ==========================  ======  ======  ==========================  ======
+
+The end lanes set most maximum budgets, because their micro-op and mask
+wires run farthest across the strip. A negative minimum at an output means
+that the port block's register samples later than the lanes' mean, so the
+lane must hold its output for that long after its own edge. Under the
+first budget of 0 ps the lane was held to none of it, and only its own
+clock-to-output delay covered the top's hold. The shift mode keeps 4 ns
+of maximum budget on every port, because its period is 10 ns, and takes
+the minimum budgets of the functional mode, because the same wires and
+registers carry them.
+
+The inside of the lane gains what the maximum budgets give back. A micro-op
+input now has 1,111 - 270 - 33 = 808 ps inside the lane, against 634 ps
+under the first budget.
+
+The clock's source latency at the lane pin is the latest trunk that the
+clock check measured at SS (150.0 ps to ``u_lane0/clk``, section 15) with
+10% added for a rebuilt tree, 165 ps. It enters only the lane's insertion
+figures, because the port budgets and the register paths count from the
+lane's own registers.
+
+The lane was closed with the rebudgeted set and the top rebuilt on its
+views. The flat timing check of the new layouts then compared every port
+of every instance with the new budgets in both modes (record "Lane port
+budget slack", the table after the rebudget, beside the one before it).
 
 13 Floorplan
 ============
