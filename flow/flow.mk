@@ -182,6 +182,9 @@ endef
 $(eval $(call route_level,lane,LANE))
 $(eval $(call route_level,vxu,VXU))
 
+# The top's timing from the tree on reads the lane's view of every corner.
+$(STAMPS)/cts-vxu.sha: $(foreach corner,typ fast,$(LANE_OUT)/views/vxu_lane_$(corner).lib)
+
 # The detailed route also writes the extracted wires.
 $(LANE_OUT)/routed.spef: $(LANE_OUT)/routed.odb
 $(VXU_OUT)/routed.spef: $(VXU_OUT)/routed.odb

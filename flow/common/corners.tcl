@@ -59,3 +59,10 @@ if {[info exists spef]} {
 # registers, so the constraints are read with the tree marked as built.
 set ::clock_tree_built [expr {[info exists clock_tree_built] && $clock_tree_built}]
 read_sdc $::env(FLOW_SDC)
+
+# Data slew
+# Where the settings give a slew limit for data, the repairs hold every net
+# of the level to it, below the libraries' own limits.
+if {[info exists data_slew_max]} {
+  set_max_transition $data_slew_max [current_design]
+}

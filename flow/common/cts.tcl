@@ -12,7 +12,23 @@ source $::env(FLOW_DIR)/common/corners.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Partition clock pins
+# The tree builder balances each partition at its latest register. Where the
+# settings give an offset, each partition's clock pin is asked for that much
+# more latency, which moves the partitions' mean arrival onto the centre of
+# the level's own sinks.
+set partition_clock_pins {}
+if {[info exists partition_clock_offset] && $partition_clock_offset != 0} {
+  foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] eq $partition_master} {
+      lappend partition_clock_pins [get_pins [get_full_name $inst]/clk]
+    }
+  }
+  set_clock_latency $partition_clock_offset $partition_clock_pins
+}
+
 # Options of the router's own, such as a bound on skew, come from the hook.
+set hook_stage cts
 set clock_tree_options {}
 source $::env(FLOW_HOOK)
 

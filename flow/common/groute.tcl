@@ -41,7 +41,9 @@ if {[llength $stage_lines] == 0} {
 
 # The table counts overflow against the capacity less the share held back.
 # Each congested gcell of the report is also held to its full capacity, and
-# the stage stops if any of them exceeds that.
+# the stage stops if any of them exceeds that. The report gives the capacity
+# after the share is taken off and rounded down, so the full capacity is at
+# least the held capacity divided up and rounded up.
 set full_overflow 0
 set congested 0
 if {[file exists $reports/groute.congestion.rpt]} {
@@ -49,7 +51,7 @@ if {[file exists $reports/groute.congestion.rpt]} {
   while {[gets $handle line] >= 0} {
     if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage over]} {
       incr congested
-      set full [expr {int(floor($capacity / (1.0 - $route_layer_adjustment)))}]
+      set full [expr {int(ceil($capacity / (1.0 - $route_layer_adjustment)))}]
       incr full_overflow [expr {max(0, $usage - $full)}]
     }
   }
@@ -67,6 +69,10 @@ if {$full_overflow > 0} {
 # ----------------------------------------------------------------------------
 # Repair on the routes
 # ----------------------------------------------------------------------------
+
+# Settings of the router's own for the repair come from the hook.
+set hook_stage groute
+source $::env(FLOW_HOOK)
 
 estimate_parasitics -global_routing
 global_route -start_incremental

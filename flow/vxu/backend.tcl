@@ -10,11 +10,28 @@
 # max_clock_tree_path of its view, about 10 ps after the lanes' mean arrival
 # that the top's registers are held to. Bounded at 40 ps, the tree let the
 # lanes come early and left the top's registers up to 22 ps after that mean.
-# At 20 ps the lanes' latest registers line up with the top's latest, which
-# centres the top's registers on the lanes' mean.
+# At 20 ps the lanes' latest registers line up with the top's latest, and
+# the top's registers lay -0.7 to +19.4 ps from the lanes' mean, 0.6 ps
+# inside their limit. Each lane's clock pin is therefore asked for 10 ps
+# more latency, about half the top's spread, which centres the top's
+# registers on the lanes' mean. A buffer in front of each pin added 34 ps
+# at SS and put them 14 to 26 ps before it.
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew         20
+set partition_clock_offset 10
+
+# ----------------------------------------------------------------------------
+# Data slew
+# ----------------------------------------------------------------------------
+
+# The top's repair sees each lane input through the lane's view, which since
+# the rebudget leaves most of the period inside the lane, so nothing holds
+# the wires into the lanes to the lane's port budgets. A slew limit on every
+# net of the top keeps their drivers strong. Without it a micro-op bit into
+# lane 0 was driven by an SDFHx1 and an INVx1 at 190 and 120 ps of slew, and
+# took 274 ps of its 270 ps budget.
+set data_slew_max          80
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
