@@ -10,7 +10,7 @@ LANE_OUT     := $(BUILD)/lane
 VXU_OUT      := $(BUILD)/vxu
 FLOW_COMMON  := $(addprefix flow/common/,checks.tcl reports.tcl scan_stitch.tcl scan_swap.tcl \
                   setup.tcl tap.tcl)
-ROUTE_COMMON := $(addprefix flow/common/,corners.tcl stage_report.tcl) tools/flow_hook.tcl
+ROUTE_COMMON := $(addprefix flow/common/,clock_sinks.tcl corners.tcl stage_report.tcl) tools/flow_hook.tcl
 SDC_SOURCED  := /opt/signoff/sdc.tcl
 KLAYOUT      ?= klayout
 
@@ -154,7 +154,7 @@ strip-trial: $(STRIP_OUT)/routed.odb
 # and keeps its own content stamp, so a changed script redoes its stage and
 # those after it.
 ROUTE_STAGES := cts:cts:cts repair:repair:repaired groute:groute:groute \
-                fill:fill:filled droute:droute:routed
+                fill:fill:filled droute:droute:routed eco:eco:eco
 
 # Rules of one stage: level, upper-case level, target, script, database
 # written, and the target and database of the stage before
@@ -190,18 +190,18 @@ $(LANE_OUT)/routed.spef: $(LANE_OUT)/routed.odb
 $(VXU_OUT)/routed.spef: $(VXU_OUT)/routed.odb
 
 # Final DEF, netlist and timing on extracted wires
-$(STAMPS)/final-lane.sha: $(STAMPS)/droute-lane.sha FORCE
-	$(call write_stamp,$(STAMPS)/droute-lane.sha flow/common/final.tcl $(ROUTE_COMMON) flow/lane/backend.tcl,$(FLOW_VTS))
+$(STAMPS)/final-lane.sha: $(STAMPS)/eco-lane.sha FORCE
+	$(call write_stamp,$(STAMPS)/eco-lane.sha flow/common/final.tcl $(ROUTE_COMMON) flow/lane/backend.tcl,$(FLOW_VTS))
 
 $(LANE_OUT)/final/vxu_lane.odb $(LANE_OUT)/final/vxu_lane.def $(LANE_OUT)/final/vxu_lane.v &: \
-    $(STAMPS)/final-lane.sha $(LANE_OUT)/routed.odb
+    $(STAMPS)/final-lane.sha $(LANE_OUT)/eco.odb
 	$(call flow_run,flow/common/final.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_LEVEL=lane,final)
 
-$(STAMPS)/final-vxu.sha: $(STAMPS)/droute-vxu.sha FORCE
-	$(call write_stamp,$(STAMPS)/droute-vxu.sha flow/common/final.tcl $(ROUTE_COMMON) flow/vxu/backend.tcl,$(FLOW_VTS))
+$(STAMPS)/final-vxu.sha: $(STAMPS)/eco-vxu.sha FORCE
+	$(call write_stamp,$(STAMPS)/eco-vxu.sha flow/common/final.tcl $(ROUTE_COMMON) flow/vxu/backend.tcl,$(FLOW_VTS))
 
 $(VXU_OUT)/final/vxu.odb $(VXU_OUT)/final/vxu.def $(VXU_OUT)/final/vxu.v &: \
-    $(STAMPS)/final-vxu.sha $(VXU_OUT)/routed.odb
+    $(STAMPS)/final-vxu.sha $(VXU_OUT)/eco.odb
 	$(call flow_run,flow/common/final.tcl,$(VXU_OUT),$(VXU_ENV) FLOW_LEVEL=vxu,final)
 
 # GDS

@@ -5,7 +5,7 @@
 set stage_start [clock seconds]
 source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/backend.tcl
-set stage_db $::env(FLOW_OUT)/routed.odb
+set stage_db $::env(FLOW_OUT)/eco.odb
 set spef $::env(FLOW_OUT)/routed.spef
 set clock_tree_built 1
 set corners {slow typ fast}

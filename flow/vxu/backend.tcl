@@ -34,6 +34,16 @@ set partition_clock_offset 10
 set data_slew_max          80
 
 # ----------------------------------------------------------------------------
+# Clock centring on the routed top
+# ----------------------------------------------------------------------------
+
+# Threshold flavours that the leaf buffer of each lane clock pin may take,
+# and the spread of the lane pins' arrivals that a choice may leave. The
+# specification allows 20 ps between lane pins, and 5 ps are kept in hand.
+set partition_centring_flavours {L R}
+set partition_pin_spread_max   15
+
+# ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
