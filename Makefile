@@ -233,7 +233,7 @@ signoff-vxu: signoff-lane $(VXU_NETLIST) $(VXU_FINAL) views-lane
 # ----------------------------------------------------------------------------
 .PHONY: all ci clean pictures
 
-all: final-lane views-lane final-vxu pictures handoff
+all: final-lane views-lane final-vxu pictures flat-timing handoff
 
 pictures: picture-lane picture-vxu
 
@@ -242,24 +242,7 @@ ci: bench synth-lane place-lane check-floorplan-lane eq-lane synth-vxu early
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract, timing views, netlists, parasitics from the flow's own
-# extraction, and the constraint sets, gathered in one folder.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-
-handoff: final-lane views-lane final-vxu
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(BUILD)/lane/final/vxu_lane.gds $(BUILD)/vxu/final/vxu.gds $(HANDOFF)/gds/
-	cp $(BUILD)/lane/views/vxu_lane.lef $(HANDOFF)/lef/
-	cp $(BUILD)/lane/views/vxu_lane_slow.lib $(BUILD)/lane/views/vxu_lane_typ.lib $(BUILD)/lane/views/vxu_lane_fast.lib $(HANDOFF)/lib/
-	cp $(BUILD)/lane/final/vxu_lane.v $(BUILD)/vxu/final/vxu.v $(HANDOFF)/netlist/
-	cp $(BUILD)/lane/routed.spef $(HANDOFF)/spef/vxu_lane.spef
-	cp $(BUILD)/vxu/routed.spef $(HANDOFF)/spef/vxu.spef
-	cp constraints/lane_func.sdc constraints/lane_shift.sdc constraints/vxu_func.sdc constraints/vxu_shift.sdc $(HANDOFF)/sdc/
-	cp $(BUILD)/lane/views/vxu_lane_views.sdc $(HANDOFF)/sdc/
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/vxu $(BUILD)/eq $(BUILD)/signoff-* $(STAMPS)
