@@ -216,6 +216,9 @@ $(BUILD)/signoff-bench/passed: $(STAMPS)/bench.sha
 # The lane runs first, because the top's check of levels reads its report.
 .PHONY: signoff signoff-lane signoff-vxu
 
+# A whole run takes up to 36 GB, so one runs at a time, on most of the cores.
+SIGNOFF_JOBS ?= 10
+
 LANE_FINAL := $(BUILD)/lane/final/vxu_lane.def $(BUILD)/lane/final/vxu_lane.gds
 VXU_FINAL  := $(BUILD)/vxu/final/vxu.def $(BUILD)/vxu/final/vxu.gds
 
@@ -223,10 +226,10 @@ signoff: signoff-lane signoff-vxu
 	$(MAKE) own-checks
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
-	signoff run signoff/lane.toml -j $(THREADS)
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-vxu: signoff-lane $(VXU_NETLIST) $(VXU_FINAL) views-lane
-	signoff run signoff/vxu.toml -j $(THREADS)
+	signoff run signoff/vxu.toml -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
