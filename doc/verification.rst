@@ -158,7 +158,8 @@ dr3_bypass           ADD and 8-, 16- and 32-bit MUL producers at distances   DR-
                      multiply chains
 axi                  reset values, RW and RO registers, strobes, CTRL bits   interface
                      above 0, SLVERR, low address bits, both write orders,   reference,
-                     held responses, write and read in one AXI cycle,        section 7
+                     held responses, the next write's data offered while a   sections 5
+                     write is held, write and read in one AXI cycle,         and 7
                      STATUS in flight, counters stopped, written with any
                      strobes, written while counting and wrapping
 random (seeds 1, 2)  2,400 renamed micro-ops of every kind and width,        DR-1, DR-2, DR-3
@@ -210,6 +211,14 @@ reserved micro-op with its masked bit set and a ``vo`` still waiting for a
 load beat must complete in the cycle after the LOAD before it. Load beats stream in
 while narrow multiplies hold the write slot, and the loaded registers are
 stored.
+
+The axi run also offers a write's data as soon as the previous write's data
+has been taken, while that write still waits for its address or for its
+response to be taken. ``axi_wready`` is low while the first write is held,
+so the second data must wait, and the first write must land with its own
+data. The second write goes to an unlisted address (SLVERR, nothing written)
+or to ``SCRATCH`` with byte 0 alone, and ``SCRATCH`` is read after each
+pair.
 
 A write to a counter takes effect on the AXI edge after its address and data
 are both held. ``STALL_COUNT`` is checked exactly against the stalled cycles
@@ -284,32 +293,45 @@ STATUS in flight                              matched one edge either side of tw
                                               cycles before launch, and with a completion
                                               counted at its launch or at the port
 overlapping AXI4-Lite writes or reads         the unit answers one at a time, and the
-                                              testbench issues one at a time
+                                              testbench offers at most the next write's
+                                              data early and otherwise issues one write
+                                              and one read at a time
 scan shift                                    covered by the project's scan simulation
 ============================================  ==============================================
 
 9 Surviving mutants
 ===================
 
-The mutant checks of both levels pass. The mutants that survive in the
-second whole sign-off runs are listed below with the reason no test at the
-ports catches them.
+The mutant checks of both levels pass. The mutants that survive the bench
+at the default draw are listed below with the reason no test at the ports
+catches them. Each changes no value that the interface reference or the
+specification gives. The record "Surviving mutants: better tests" holds the
+figures and the argument for each survivor.
 
 ============================================  ==============================================
 mutant                                        reason
 ============================================  ==============================================
-write enable of a register file copy stuck    the copy rewrites the last written word with
-at 1                                          its own value, since the write data changes
-                                              only with a real write
-extra read enables on copies A, B or C        reads that no output uses
+write enable of a register file copy stuck    the write-data register loads only with a
+at 1                                          real write, so the copy rewrites the word it
+                                              holds. After a reset that discarded a result
+                                              in EX, that result lands before any write, in
+                                              a register file left unknown by the reset
+load enable of ``wd_rf_q`` stuck at 1         the copies take its value only on an edge with
+                                              ``wd_valid_q`` high, one edge after a load with
+                                              the enable high
+extra read enables on copies A, B or C        a read changes only the copy's read data, and
+                                              every micro-op that uses an operand reads it
+                                              itself in the cycle before
 ``md`` field of a multiply-queue entry        only MUL is steered to that queue, and only
                                               compares read ``md``
 reset of ``r2_cmp_q`` lost                    the register clears within two cycles of any
-                                              reset, and every reset lasts four cycles
+                                              reset, and every reset lasts at least four
+                                              cycles
 ``scan_tail_q`` inverted                      the interface reference gives ``scan_out`` no
-                                              value in functional mode, and after stitching
-                                              it is the last chain flop's state
-write data taken without ``axi_wready``       seen only when a master offers the next
-                                              write's data while a write is held, which the
-                                              testbench never does
+                                              value in functional mode, and in shift mode a
+                                              polarity given with the stitched netlist
 ============================================  ==============================================
+
+Write data taken without ``axi_wready`` survived the second whole sign-off
+runs. The axi run now offers the next write's data while a write is held
+(section 5) and catches it.

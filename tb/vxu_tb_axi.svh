@@ -23,7 +23,8 @@
 
   // lead: AXI cycles between the first channel's transfer and the second
   // channel's valid. ready_delay: AXI cycles that bready or rready stays low
-  // once the response may come.
+  // once the response may come. early_data: the data is offered as soon as
+  // the previous write's data has been taken, while that write is held.
   typedef struct {
     int         number;
     bit [11:0]  addr;
@@ -32,6 +33,7 @@
     int         order;
     int         lead;
     int         ready_delay;
+    bit         early_data;
   } axi_write_t;
 
   typedef struct {
@@ -78,6 +80,11 @@
   bit          b_seen;
   longint      write_held_edge;
   longint      write_held_cycle;
+
+  // Data of the next write, offered while the current one is held
+  bit          w_early_offer;
+  bit          w_early_done;
+  longint      w_early_cycle;
 
   bit          read_active;
   axi_read_t   read_now;
@@ -126,6 +133,9 @@
     b_seen            = 1'b0;
     write_held_edge   = 0;
     write_held_cycle  = 0;
+    w_early_offer     = 1'b0;
+    w_early_done      = 1'b0;
+    w_early_cycle     = 0;
     r_waiting         = 1'b0;
     r_seen            = 1'b0;
     stream_read       = 1'b0;
@@ -320,8 +330,14 @@
         axi_handshakes++;
       end
       if (axi_wvalid && axi_wready === 1'b1) begin
-        w_done  = 1'b1;
-        w_cycle = cycle;
+        if (w_early_offer) begin
+          w_early_done  = 1'b1;
+          w_early_cycle = cycle;
+        end
+        else begin
+          w_done  = 1'b1;
+          w_cycle = cycle;
+        end
         axi_handshakes++;
       end
       if (write_active && aw_done && w_done && !b_seen && (aw_cycle == cycle || w_cycle == cycle)) begin
@@ -344,6 +360,7 @@
       if (write_active && (aw_done || w_done)) begin
         write_active = 1'b0;
       end
+      w_early_done = 1'b0;
       if (read_active && ar_done) begin
         read_active = 1'b0;
       end
@@ -365,7 +382,9 @@
       write_now    = write_requests.pop_front();
       write_active = 1'b1;
       aw_done      = 1'b0;
-      w_done       = 1'b0;
+      w_done       = w_early_done;
+      w_cycle      = w_early_done ? w_early_cycle : w_cycle;
+      w_early_done = 1'b0;
       b_seen       = 1'b0;
       write_wait   = 0;
       response_wait = 0;
@@ -405,6 +424,16 @@
       axi_wdata   <= random_word();
       axi_wstrb   <= 4'(random_word());
       axi_bready  <= 1'(random_word());
+    end
+
+    // Next write's data, offered early
+    w_early_offer = 1'b0;
+    if (write_active && w_done && !w_early_done && write_requests.size() > 0 &&
+        write_requests[0].early_data) begin
+      axi_wvalid    <= 1'b1;
+      axi_wdata     <= write_requests[0].data;
+      axi_wstrb     <= write_requests[0].strb;
+      w_early_offer = 1'b1;
     end
 
     // Read channels
@@ -447,7 +476,7 @@
   function automatic int queue_write(input bit [11:0] addr, input bit [31:0] data,
                                      input bit [3:0] strb = 4'hF,
                                      input int order = ORDER_TOGETHER, input int lead = 0,
-                                     input int ready_delay = 0);
+                                     input int ready_delay = 0, input bit early_data = 1'b0);
     axi_write_t request;
     request.number      = axi_requests++;
     request.addr        = addr;
@@ -456,6 +485,7 @@
     request.order       = order;
     request.lead        = lead;
     request.ready_delay = ready_delay;
+    request.early_data  = early_data;
     write_requests.push_back(request);
     return request.number;
   endfunction

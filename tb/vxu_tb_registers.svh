@@ -100,6 +100,37 @@
       expect_register(ADDR_SCRATCH, 32'hB000_0000 + 32'(lead), 32'hFFFF_FFFF, OKAY, 3 - lead);
     end
 
+    // Next write's data offered while a write is held
+    // wready stays low until the held write takes effect. The second write's
+    // data must wait for it and must not replace the held data.
+    for (int round = 0; round < 6; round++) begin
+      int        first_number;
+      int        second_number;
+      bit [31:0] first_data;
+      bit [31:0] second_data;
+      bit        second_mapped;
+      first_data    = 32'hC5C5_0000 + 32'(round);
+      second_data   = 32'h3A3A_FF80 + 32'(round);
+      second_mapped = round % 2 == 1;
+      first_number  = queue_write(ADDR_SCRATCH, first_data, 4'hF,
+                                  (round < 4) ? ORDER_DATA_FIRST : ORDER_TOGETHER,
+                                  round % 4, (round % 3) * 2);
+      second_number = queue_write(second_mapped ? ADDR_SCRATCH : 12'h0F0, second_data, 4'b0001,
+                                  ORDER_DATA_FIRST, 0, 0, 1'b1);
+      wait_write(first_number, resp);
+      if (resp !== OKAY) begin
+        fail($sformatf("held write of %h to SCRATCH: response %0d", first_data, resp));
+      end
+      if (!second_mapped) begin
+        expect_register(ADDR_SCRATCH, first_data);
+      end
+      wait_write(second_number, resp);
+      if (resp !== (second_mapped ? OKAY : SLVERR)) begin
+        fail($sformatf("write offered behind a held write: response %0d", resp));
+      end
+      expect_register(ADDR_SCRATCH, second_mapped ? {first_data[31:8], second_data[7:0]} : first_data);
+    end
+
     // Write and read of one register in one AXI cycle return the old value
     axi_write(ADDR_SCRATCH, 32'h0000_AAAA);
     write_number = queue_write(ADDR_SCRATCH, 32'h0000_BBBB);
