@@ -25,3 +25,12 @@ if {$hook_stage eq "groute"} {
   # coupling, as sign-off does.
   set_signoff_aim -placed
 }
+
+# Electrical repair
+if {$hook_stage in {place repair groute}} {
+  # laypnr's repair_design leaves the nets of ports under set_case_analysis
+  # with all their loads unless -case_ports is given. The scan enable is
+  # such a port in the functional mode, and without it a branch into lane 2
+  # reached 309 ps of slew against the lane pin's 297 ps.
+  set repair_design_options [list -case_ports]
+}
