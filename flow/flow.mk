@@ -63,7 +63,7 @@ $(LANE_OUT)/floorplan.odb: $(STAMPS)/floorplan-lane.sha
 	$(call flow_run,flow/lane/floorplan.tcl,$(LANE_OUT),$(LANE_ENV),floorplan)
 
 $(STAMPS)/place-lane.sha: $(STAMPS)/floorplan-lane.sha FORCE
-	$(call write_stamp,$(STAMPS)/floorplan-lane.sha flow/lane/place.tcl flow/common/scan_stitch.tcl,)
+	$(call write_stamp,$(STAMPS)/floorplan-lane.sha flow/lane/place.tcl flow/common/scan_stitch.tcl tools/flow_hook.tcl,)
 
 $(LANE_OUT)/placed.odb $(LANE_OUT)/placed.def $(LANE_OUT)/placed.v &: \
     $(STAMPS)/place-lane.sha $(LANE_OUT)/floorplan.odb
@@ -121,7 +121,7 @@ $(VXU_OUT)/floorplan.odb: $(STAMPS)/floorplan-vxu.sha
 	$(call flow_run,flow/vxu/floorplan.tcl,$(VXU_OUT),$(VXU_ENV),floorplan)
 
 $(STAMPS)/place-vxu.sha: $(STAMPS)/floorplan-vxu.sha FORCE
-	$(call write_stamp,$(STAMPS)/floorplan-vxu.sha flow/vxu/place.tcl flow/common/scan_stitch.tcl,)
+	$(call write_stamp,$(STAMPS)/floorplan-vxu.sha flow/vxu/place.tcl flow/common/scan_stitch.tcl tools/flow_hook.tcl,)
 
 $(VXU_OUT)/placed.odb $(VXU_OUT)/placed.def $(VXU_OUT)/placed.v &: \
     $(STAMPS)/place-vxu.sha $(VXU_OUT)/floorplan.odb

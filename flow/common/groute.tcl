@@ -72,13 +72,15 @@ if {$full_overflow > 0} {
 
 # Settings of the router's own for the repair come from the hook.
 set hook_stage groute
+set repair_design_options {}
 source $::env(FLOW_HOOK)
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin_tree -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_tree
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

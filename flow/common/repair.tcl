@@ -22,7 +22,38 @@ buffer_ports
 
 # Setup is repaired at the slow corner and hold at both, in one session, so
 # that a hold buffer is never paid for with a setup miss at the other corner.
-repair_design
+# The hook's options keep the scan enable's tree within its limits too.
+set hook_stage repair
+set repair_design_options {}
+source $::env(FLOW_HOOK)
+repair_design {*}$repair_design_options
+
+# Scan enable tree
+# The scan enable is held constant in both modes, so the timer gives its
+# tree no slew, and setup repair shrinks its buffers for area, while
+# sign-off times its slews all the same. A BUFx2 left with twenty loads
+# reached 309 ps at a lane pin against the pin's 297 ps. The tree is
+# repaired with the case analysis lifted, to the level's data slew where one
+# is set, and its buffers are then kept from later resizing.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design {*}$repair_design_options
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+set scan_tree {}
+set nets [list [get_nets -of_objects [get_ports $scan_enable_port]]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      lappend scan_tree $cell
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+}
+set_dont_touch $scan_tree
+puts "scan enable tree: [llength $scan_tree] buffers and inverters kept"
 repair_timing -setup -setup_margin $setup_margin_tree -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_tree
 

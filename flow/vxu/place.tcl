@@ -22,10 +22,13 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # Electrical repair
 # ----------------------------------------------------------------------------
 
-# The scan enable is held by case analysis in the functional mode and would
-# keep all its loads without -case_ports, so it gets its buffer tree here.
+# The scan enable is held by case analysis in the functional mode. The
+# hook's options give it a buffer tree as well.
+set hook_stage place
+set repair_design_options {}
+source $::env(FLOW_HOOK)
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 
 # ----------------------------------------------------------------------------
 # Timing repair
