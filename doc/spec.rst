@@ -776,8 +776,17 @@ cause lies in the macro's own geometry. Its M4 supply stripes end 24 nm from
 the pin edge, and a turned macro has all its pins on one M4 track, which only
 the kit's single V4 via can reach. The via's M4 landing then breaks the
 wide-metal, end-of-line and corner spacing at every pin, in every turned
-orientation and at every offset. The macros therefore stand upright, which
-was the planned fallback.
+orientation and at every offset.
+
+A third attempt escaped each turned pin on M4 straight out of the macro, to
+a V4 clear of the stripe ends (record "Turned dispatch buffer macro: pin
+escape trial"). A stub as wide as the pin is wrong-way M4 that both the
+router and the sign-off deck refuse (M4 shapes must be at least 44 nm wide
+and must not bend), and a stub as wide as the via landing breaks the LEF's
+spacing to the stripe ends. The router also removed every stub when it
+routed. With three attempts failed on the macro's pin row, the macros stand
+upright, which was the planned fallback, and the top's utilization and the
+unit's die area stay below their targets.
 
 13.3 Lane
 ---------
@@ -878,11 +887,16 @@ arrivals at the four lane pins may differ by at most 100 - 80 = 20 ps.
 
 The tree builder takes each lane as one sink at its latest register, as its
 timing view gives it. The lane's own tree spreads its registers over about
-19 ps, so the lanes' mean arrival lies about 10 ps before that sink. The
-top's skew bound is set to 20 ps, which lines the lanes' latest registers up
-with the top's latest and places the top's registers around the lanes' mean
-(record "Top clock tree against the lanes' mean arrival"). A change to the
-lane's tree or to the top's spread will move them.
+20 ps, so the lanes' mean arrival lies about 10 ps before that sink, and
+the builder lines the top's latest registers up with it. Each lane's clock
+pin is therefore asked for 10 ps more latency, which the builder builds as
+skew. The extracted wires still move the lanes against the top's own sinks
+by up to 10 ps either way. A stage on the routed top (``eco``) then sets
+the threshold flavour, LVT or RVT, of the leaf buffer in front of each lane
+pin. A flavour keeps the cell's footprint and pins, so no wire changes. Of
+the 16 combinations it keeps the one that centres the top's own sinks best
+on the lanes' mean at SS with the lane pins within 15 ps of each other
+(record "Top registers centred on the lanes' mean arrival").
 
 The measured figures come from the project's clock check on the layouts of
 the whole sign-off runs at commit a5ee8d9. The check times both levels flat

@@ -17,3 +17,15 @@ signoff_1_vxu,2026-12-20,vxu,whole sign-off (clean checkout of 354e401),88.9,0.0
 signoff_2_lane,2026-12-20,lane,whole sign-off (clean checkout of a5ee8d9),62.3,0.0,6.9,0,0,5048.3,54.0,SIGNOFF PASS; record in runs/signoff_2.rst
 signoff_2_vxu,2026-12-20,vxu,whole sign-off (clean checkout of a5ee8d9),83.6,0.0,9.1,0,0,2266.4,19.8,SIGNOFF PASS; top utilization a listed miss of the project's own check
 strip_trial_3,2026-12-20,vxu,detailed route (window),,,,,348,,,turned macro with M4 pin escapes; pin-wide stubs break the deck (M4.W.5 M4.W.3 M4.AUX.3) and landing-wide stubs the LEF spacing at the stripe ends; the router removed all 210 stubs; record in runs/strip_trial_3.rst
+rebudget_before,2026-12-20,vxu,flat timing (a5ee8d9 layouts),60.4,0.0,6.9,,,,,first lane budget against flat timing: 38 negative entries (output hold); record in runs/lane_rebudget.rst
+vxu_clock_2a,2026-12-20,vxu,final (flow),90.7,0.0,8.2,0,0,,,new lane views; top registers +7.0 to +22.4 ps from the lanes' mean; record in runs/vxu_clock_2.rst
+vxu_clock_2b,2026-12-20,vxu,final (flow),95.7,0.0,9.7,0,0,,,BUFx4 before each lane clock pin; top registers -32.3 to -15.2 ps
+vxu_clock_2c,2026-12-20,vxu,global route,,,,overflow,,,,10 ps latency on lane pins as skew; repair buffered 3352 nets against crosstalk; GRT-0232
+vxu_clock_2d,2026-12-20,vxu,final (flow),88.0,0.0,8.1,0,0,,,15 ps latency; top registers -18.3 to +7.0 ps
+vxu_clock_2e,2026-12-20,vxu,final (flow),93.8,0.0,8.8,0,0,,,10 ps latency; repair by tables alone; top registers -9.1 to +11.9 ps; micro-op into lane 0 over its budget by 4.3 ps
+vxu_clock_2f,2026-12-20,vxu,final (flow),73.0,0.0,10.3,0,0,2560.5,,10 ps latency and 80 ps data slew; top registers -2.4 to +16.6 ps; port budgets met
+vxu_clock_2g,2026-12-20,vxu,final (flow),75.0,0.0,9.6,0,0,,,17 ps latency; top registers -25.9 to -2.4 ps
+vxu_eco_1,2026-12-20,vxu,final (flow),73.1,0.0,10.3,0,0,2560.5,,leaf flavour ECO; top registers -8.6 to +10.4 ps (flow estimate)
+signoff_3_lane,2026-12-20,lane,whole sign-off (clean checkout of 9a8620d),46.8,0.0,4.2,0,0,5045.3,54.0,SIGNOFF PASS; record in runs/signoff_3.rst
+signoff_3_vxu,2026-12-20,vxu,whole sign-off (clean checkout of 9a8620d),74.1,0.0,10.0,0,0,2560.5,19.8,SIGNOFF FAIL on electrical (scan_en slew at lane 2 309 ps over 297); die area goal open
+vxu_scan_tree_1,2026-12-20,vxu,final (flow),62.7,0.0,9.4,0,0,,,scan enable tree repaired with case analysis lifted; sign-off electrical passes (worst slew 181 ps)

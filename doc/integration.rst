@@ -1,0 +1,265 @@
+.. ==========================================================================
+.. integration.rst : chip integration notes for Shendi-VXU
+.. ==========================================================================
+
+============================
+Shendi-VXU integration notes
+============================
+
+1 Unit
+======
+
+Shendi-VXU is the vector integer execution unit of one big core, a hard
+block in ASAP7 that closes at 900 MHz at the SS corner (0.63 V, 100 C).
+Four identical lanes, one hardened partition placed four times, stand over
+a strip that holds the top logic and the dispatch buffer. These notes are
+for the engineer who places the unit in the chip and feeds its clocks,
+resets, supplies and scan. Ports and behaviour are given in the Shendi-VXU
+interface reference. Most figures come from the record "Second whole
+sign-off runs of both levels", a clean build of commit a5ee8d9.
+
+2 Placement and power
+=====================
+
+2.1 Outline and keep-outs
+-------------------------
+
+The die is 390.960 x 156.060 um (61,013 um2, aspect 2.51), as derived in
+the Shendi-VXU specification, section 13.1. The lanes, 91.098 x 109.890 um
+each and all in R0, stand in a row along the north edge with channels of
+6.102 um between them, from 4.176 um inside the west edge to 4.086 um
+inside the east edge. The strip of 38.07 um along the south edge holds the
+top logic, with the three dispatch buffer macros upright at its west end.
+The core lies 4.050 um inside the north and south edges.
+
+The unit routes signals on M2 to M7, and its mesh on M8 and M9 covers the
+whole die, so the chip cannot route over it on M1 to M9. No halo around
+the die is specified.
+
+2.2 Pins
+--------
+
+All pins lie on the die edge, and the north edge carries none. Edges,
+layers and pin counts are given in the Shendi-VXU specification, section
+13.4. The order along each edge, set by the floorplan script and confirmed
+in the final layout of the clean build of commit a5ee8d9, is listed below.
+
+===============  ==========================================================
+stretch          order
+===============  ==========================================================
+west             south to north: ``disp_valid``, ``disp_ready``,
+                 ``disp_uop``, ``disp_scalar``, ``cmpl_valid``,
+                 ``cmpl_data``, ``cmpl_credit``
+east             south to north: the ``axi_`` ports in alphabetical order
+south, lane i    west to east: the bits of lane i in ``ld_data``,
+                 ``scan_in``, ``scan_out`` and ``st_data`` (for lane 0,
+                 east of the macros)
+south, centre    west to east: ``ld_valid``, ``ld_ready``, ``ld_preg``,
+                 ``st_valid``, ``st_ready``, ``clk``, ``rst_n``,
+                 ``aresetn``, ``scan_en``, ``scan_in[19:16]``,
+                 ``scan_out[19:16]``
+south, east end  ``aclken``, beyond the core
+===============  ==========================================================
+
+The west and east pins lie within the height of the strip. ``clk`` sits on
+M5 at x = 195.47 um, under the channel between lanes 1 and 2.
+
+2.3 Supply mesh
+---------------
+
+M8 and M9 carry the mesh of the unit over the whole die, in straps 1.6 um
+wide with one strap of each net every 10.8 um on each layer. The M9 straps
+are the supply pins ``VDD`` and ``VSS``, and in the clean build of commit
+a5ee8d9 they run north to south over the core. M7 straps 0.544 um wide,
+one of each net every 10.8 um, take the mesh down to the lane supply pins
+(M6 straps 0.288 um wide every 8.64 um) and to the M6 straps of the strip,
+through vias on a 0.078 um cut pitch (Shendi-VXU specification, section
+14). The static drop of 3% per rail is shared as 1.0% in the lane and 2.0%
+in the top, from ideal supplies on the M9 straps. The share of the chip
+ahead of the M9 straps is not specified.
+
+3 Clock
+=======
+
+The clock port ``clk`` runs at 900 MHz (1.111 ns) with 33 ps of setup and
+8 ps of hold uncertainty. The port budgets count from the register whose
+clock arrives nearest the mean arrival at the registers of the unit, and
+the front end and the load-store unit must be clocked at that insertion.
+The specification gives no fixed figure for it, only the budgets of the
+Shendi-VXU specification, section 15, which limit the insertion from the
+port to any sink to 590 ps at SS. On the layouts of the record "Second
+whole sign-off runs of both levels", the project's clock check found the
+mean arrival of the lanes at 344.4 ps and the top's own sinks at 343.7 to
+363.7 ps after the port at SS (203.5 ps and 198.2 to 217.5 ps at FF). The
+latest sink, 363.7 ps at SS, is the measured insertion.
+
+The AXI4-Lite clock of 450 MHz is divided from the core clock outside the
+unit. The chip gives its phase on ``aclken``, high in each core cycle that
+ends with a rising edge of the 450 MHz clock, so ``aclken`` alternates from
+cycle to cycle. It enables a clock gate inside the unit, whose output
+``axi_clk`` is constrained with edges {1 2 5} of ``clk``. The constraints
+assume strict alternation, and a testbench assertion holds ``aclken`` to
+it. ``aclken`` is timed as a ``clk`` input, and the AXI4-Lite master of the
+chip must run on the 450 MHz clock whose rising edges coincide with those
+of ``axi_clk``.
+
+In scan shift ``clk`` runs at 10 ns. ``scan_en`` high opens all clock
+gates, the AXI4-Lite gate included, so ``clk`` alone reaches the scan
+flops.
+
+4 Resets
+========
+
+The unit has two active-low resets, ``rst_n`` for the core domain and
+``aresetn`` for the AXI4-Lite domain. Each can be asserted asynchronously,
+at any time and for any length, and each can be used alone, with the
+effects given in the Shendi-VXU interface reference, section 8.
+
+Each reset pin reaches only a two-flop synchronizer, which stretches any
+reset to at least four edges of its clock. The AXI4-Lite synchronizer is
+clocked by ``axi_clk``. The synchronizers are on no scan chain. Assertion
+is constrained to reach them within one period of their clock (1,111 ps and
+2,222 ps from the pin), and release is not checked for hold.
+
+The ready and valid outputs of a domain are low from the edge on which its
+first synchronous reset flop asserts until the last stage of its reset
+pipeline releases. A transfer can still complete on the first or second
+rising edge after the pin falls, and it belongs to the discarded work.
+While a domain is in reset the chip may withdraw or change an untaken
+offer. On the RTL, ``disp_ready`` and ``ld_ready`` rose together 8 edges
+after ``rst_n`` rose, at the limit of 8, and the first AXI4-Lite ready rose
+6 AXI edges after ``aresetn`` rose (Shendi-VXU verification, section 7).
+How the commit logic resets its count of completion credits when the unit
+resets its own to 16 is not specified.
+
+5 Scan
+======
+
+The unit has full scan in 20 chains on ``scan_in[19:0]`` and
+``scan_out[19:0]``, with ``scan_en`` as the only test control (Shendi-VXU
+specification, section 11). Chains 4i to 4i+3 pass through lane i and start
+and end in plain flops of the port block under it. Chains 16 to 19 run
+through the top and end in ``scan_tail_q[0]`` to ``[3]``. The project's
+scan check printed the lengths listed below for the clean build of commit
+a5ee8d9.
+
+===========  ==========  ===========
+chains       flops each  output
+===========  ==========  ===========
+0 to 15      1,766       true
+16           822         inverted
+17 to 19     823         true
+===========  ==========  ===========
+
+The chains hold 31,547 flops in all. An ASAP7 scan flop has only an
+inverted output, so the polarity of a chain follows from its length and
+must be read again from each new netlist. The scan check prints it, and
+the hand-off does not carry it.
+
+For shift, ``scan_en`` is held high and ``clk`` runs at 10 ns. There is no
+test mode pin, and the scan check holds ``rst_n``, ``aresetn``, ``aclken``
+and all functional inputs low while it shifts. In functional mode
+``scan_en`` must stay low, because the constraints fix it at 0 there and do
+not time it. A capture mode is not specified.
+
+6 Port budgets
+==============
+
+The budgets of the interfaces are given in the Shendi-VXU specification,
+section 12.1. Each budget is the time that the chip may use outside the
+unit, counted from the reference register of section 3, for inputs and
+outputs alike. The chip must deliver each input within its budget from a
+driver no weaker than BUFx4_ASAP7_75t_L, and load each output with at most
+5 fF. The unit uses at most the period less the budget and 33 ps of
+uncertainty. Hold is closed with a minimum delay of 0 outside, so inputs
+may change from the reference edge on and outputs do not change before it.
+The AXI4-Lite ports count from ``axi_clk``, and in shift each port has 4 ns
+of the 10 ns period.
+
+The sign-off of the top, with the lanes timed by their views, met setup at
+SS with +83.6 ps and hold at FF with +9.1 ps. Flat timing of the same
+layouts, with the extracted wires of all four lanes, met setup at SS with
++60.4 ps and hold at FF with +6.9 ps in both modes (record "Second whole
+sign-off runs of both levels").
+
+7 Hand-off views
+================
+
+``make handoff`` gathers the views listed below from the final layouts in
+``build/handoff``. Its ``MANIFEST`` names the source of each view, with the
+commit and whether the working tree was clean, and its SHA-256 sum.
+``make handoff-check`` reads every view back from that folder with a tool
+that consumes it.
+
+===========  ============================================================
+folder       content
+===========  ============================================================
+``gds``      ``vxu.gds``, the unit with four lanes and the three dispatch
+             buffer macros placed, and ``vxu_lane.gds``; the register file
+             macros are referenced without a layout
+``lef``      ``vxu_lane.lef``, the lane abstract, with the layers it uses
+             (M1 to M6) blocked over its whole area
+``lib``      ``vxu_lane_slow.lib``, ``vxu_lane_typ.lib`` and
+             ``vxu_lane_fast.lib``, the lane timing views
+``netlist``  ``vxu_lane.v`` and ``vxu.v``, the final netlists
+``spef``     both levels' parasitics, one file a corner from the sign-off
+             run where it was made from the same layout, else the flow's one
+             extraction
+``sdc``      ``lane_func.sdc``, ``lane_shift.sdc`` (the lane constraint set
+             after its rebudget), ``vxu_func.sdc`` and ``vxu_shift.sdc``
+``timing``   the flat timing report of the unit, setup and hold in both
+             modes, and the lane port budget table
+===========  ============================================================
+
+The lane views cover SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). They cover the functional mode only, written from the lane's
+functional constraints without their driving cells, each in a session of
+its own corner, and each keeps the tree inside the lane but not the source
+latency of the trunk. The constraint sets take the mean-arrival reference
+from the SDC procedures of the sign-off command. No abstract or timing view
+of the whole unit is handed off.
+
+8 Estimates
+===========
+
+The register file macros (fakeregfile_64x64 in the lanes, fakeregfile_128x64
+in the dispatch buffer) have a typical view only. The same view is read at
+SS, TT and FF, and the constraints derate it by 10% either way, so any path
+through a macro at SS or FF is an estimate. The kit has no layout for these
+macros, and both GDS files carry them empty (Shendi-VXU specification,
+section 8).
+
+The power figures rest on the same macros. The limits give each 64x64 macro
+1.4 mW and each 128x64 macro 1.8 mW at 900 MHz, and the IR runs saw about
+6.9 mA a macro. The run of the top counts each lane at the 28.56 mW of the
+lane run, 142.1 mW for the unit on the workload run. The worst drops,
+0.776% in the lane and 1.420% in the top (Shendi-VXU specification, section
+14), are therefore estimates, with ideal supplies on the supply pins of
+each level. No bump map was given, and neither the drop with feeds at bumps
+nor the current density was measured (record "Static IR drop of the top and
+the lane").
+
+The sign-off of the top takes the lanes from their views. Timed that way,
+the top's own sinks read up to +20.1 ps from the mean of the lanes at SS,
+where the clock check, with the extracted lane trees, finds +19.4 ps
+against the 20 ps limit.
+
+9 Open items
+============
+
+The pending list of the sign-off (``signoff/pending``) holds the rows
+listed below as of commit c558bda. Their figures come from the runs at
+commit a5ee8d9, and the cause of both is the upright dispatch buffer
+macros, which set the strip at 38.07 um.
+
+==========================  ===============================  ==========
+row                         figure                           goal
+==========================  ===============================  ==========
+``top-utilization``         19.8% of the strip, placed top   52%
+``vxu:goals:die_area_um2``  61,013 um2, die 156.06 um tall   52,300 um2
+==========================  ===============================  ==========
+
+The lane constraint set has not yet been rebudgeted from flat timing. The
+top's own sinks lie 0.6 ps inside their 20 ps limit at SS, so a change of
+the lane tree or of the spread in the top can break it (record "Second
+whole sign-off runs of both levels").
