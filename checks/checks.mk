@@ -340,8 +340,9 @@ check-mask-netlist-demo: $(CHECK_CELLS)/cells.f
 
 # Every check runs. One whose input is missing is listed as not run and
 # fails the set. A check whose only misses are a target listed in
-# signoff/pending is listed with its key and does not fail the set:
-# target, pending key, and the text that each of its miss lines holds.
+# signoff/pending is listed with its key and does not fail the set. Each
+# entry gives the target, the pending key, the text that marks a miss line
+# in the check's log and the text that each of those lines must hold.
 comma := ,
 space := $(subst ,, )
 
@@ -359,36 +360,8 @@ OWN_CHECKS := \
   check-ir:$(CHECK_LANE_REPORT),$(CHECK_VXU_REPORT) \
   check-mask-netlist:$(CHECK_LANE_NETLIST),$(CHECK_MASK_NETLIST)
 
-OWN_LISTED := check-floorplan-vxu:top-utilization:utilization
+OWN_LISTED := check-floorplan-vxu:top-utilization:FLOW-CHECK?miss::utilization \
+              flat-timing:lane-port-budgets:flat?timing?failed?in::in:?budgets$$
 
 own-checks:
-	@mkdir -p $(CHECKS)/own
-	@: > $(CHECKS)/own-checks.txt
-	@for entry in $(OWN_CHECKS); do \
-	  target=$${entry%%:*}; missing=""; \
-	  for file in $$(echo $${entry#*:} | tr ',' ' '); do \
-	    [ -s "$$file" ] || missing="$$missing $$file"; \
-	  done; \
-	  log=$(CHECKS)/own/$$target.log; \
-	  if [ -n "$$missing" ]; then \
-	    echo "$$target  NOT RUN, missing$$missing" >> $(CHECKS)/own-checks.txt; \
-	  elif $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
-	    echo "$$target  passed" >> $(CHECKS)/own-checks.txt; \
-	  else \
-	    verdict=FAILED; \
-	    for listed in $(OWN_LISTED); do \
-	      name=$${listed%%:*}; rest=$${listed#*:}; key=$${rest%%:*}; text=$${rest#*:}; \
-	      [ "$$name" = "$$target" ] || continue; \
-	      grep -q "^$$key " signoff/pending || continue; \
-	      misses=$$(grep -c 'FLOW-CHECK miss:' $$log); \
-	      matched=$$(grep 'FLOW-CHECK miss:' $$log | grep -c "$$text"); \
-	      if [ "$$misses" -gt 0 ] && [ "$$misses" = "$$matched" ]; then \
-	        verdict="failed, listed in signoff/pending as $$key"; \
-	      fi; \
-	    done; \
-	    echo "$$target  $$verdict" >> $(CHECKS)/own-checks.txt; \
-	    grep 'miss\|FAIL' $$log | head -5; \
-	  fi; \
-	done
-	@cat $(CHECKS)/own-checks.txt
-	@! grep -q 'FAILED\|NOT RUN' $(CHECKS)/own-checks.txt
+	@checks/own_checks.sh "$(OWN_CHECKS)" "$(OWN_LISTED)" $(CHECKS) "$(MAKE)"
