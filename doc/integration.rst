@@ -15,8 +15,8 @@ Four identical lanes, one hardened partition placed four times, stand over
 a strip that holds the top logic and the dispatch buffer. These notes are
 for the engineer who places the unit in the chip and feeds its clocks,
 resets, supplies and scan. Ports and behaviour are given in the Shendi-VXU
-interface reference. Most figures come from the record "Second whole
-sign-off runs of both levels", a clean build of commit a5ee8d9.
+interface reference. Most figures come from the record "Release 1.0", a
+clean build of commit 5d0c9d5.
 
 2 Placement and power
 =====================
@@ -87,11 +87,11 @@ clock arrives nearest the mean arrival at the registers of the unit, and
 the front end and the load-store unit must be clocked at that insertion.
 The specification gives no fixed figure for it, only the budgets of the
 Shendi-VXU specification, section 15, which limit the insertion from the
-port to any sink to 590 ps at SS. On the layouts of the record "Second
-whole sign-off runs of both levels", the project's clock check found the
-mean arrival of the lanes at 344.4 ps and the top's own sinks at 343.7 to
-363.7 ps after the port at SS (203.5 ps and 198.2 to 217.5 ps at FF). The
-latest sink, 363.7 ps at SS, is the measured insertion.
+port to any sink to 590 ps at SS. On the layouts of release 1.0 the
+project's clock check found the mean arrival of the lanes at 349.4 ps and
+the top's own sinks at 339.5 to 359.2 ps after the port at SS (205.0 ps
+and 198.4 to 214.3 ps at FF). The latest sink, 367.0 ps at SS, is the
+measured insertion.
 
 The AXI4-Lite clock of 450 MHz is divided from the core clock outside the
 unit. The chip gives its phase on ``aclken``, high in each core cycle that
@@ -140,8 +140,8 @@ The unit has full scan in 20 chains on ``scan_in[19:0]`` and
 specification, section 11). Chains 4i to 4i+3 pass through lane i and start
 and end in plain flops of the port block under it. Chains 16 to 19 run
 through the top and end in ``scan_tail_q[0]`` to ``[3]``. The project's
-scan check printed the lengths listed below for the clean build of commit
-a5ee8d9.
+scan check printed the lengths listed below for the clean builds of
+commits a5ee8d9 and d89ed2f.
 
 ===========  ==========  ===========
 chains       flops each  output
@@ -177,10 +177,9 @@ The AXI4-Lite ports count from ``axi_clk``, and in shift each port has 4 ns
 of the 10 ns period.
 
 The sign-off of the top, with the lanes timed by their views, met setup at
-SS with +83.6 ps and hold at FF with +9.1 ps. Flat timing of the same
+SS with +66.7 ps and hold at FF with +9.2 ps. Flat timing of the same
 layouts, with the extracted wires of all four lanes, met setup at SS with
-+60.4 ps and hold at FF with +6.9 ps in both modes (record "Second whole
-sign-off runs of both levels").
++60.0 ps and hold at FF with +5.5 ps in both modes (record "Release 1.0").
 
 7 Hand-off views
 ================
@@ -231,35 +230,37 @@ section 8).
 
 The power figures rest on the same macros. The limits give each 64x64 macro
 1.4 mW and each 128x64 macro 1.8 mW at 900 MHz, and the IR runs saw about
-6.9 mA a macro. The run of the top counts each lane at the 28.56 mW of the
-lane run, 142.1 mW for the unit on the workload run. The worst drops,
-0.776% in the lane and 1.420% in the top (Shendi-VXU specification, section
+6.9 mA a macro. The run of the top counts each lane at the 28.53 mW of the
+lane run, 142.6 mW for the unit on the workload run. The worst drops,
+0.776% in the lane and 1.427% in the top (Shendi-VXU specification, section
 14), are therefore estimates, with ideal supplies on the supply pins of
 each level. No bump map was given, and neither the drop with feeds at bumps
 nor the current density was measured (record "Static IR drop of the top and
 the lane").
 
-The sign-off of the top takes the lanes from their views. Timed that way,
-the top's own sinks read up to +20.1 ps from the mean of the lanes at SS,
-where the clock check, with the extracted lane trees, finds +19.4 ps
-against the 20 ps limit.
+The flow of the top takes the lanes' trees from their views. Its estimate
+of the top's own sinks against the lanes' mean, which the clock centring
+stage of the flow uses, read -8.9 to +9.5 ps at SS, where the clock check,
+with the extracted lane trees, finds -9.9 to +9.8 ps against the 20 ps
+limit.
 
 9 Open items
 ============
 
 The pending list of the sign-off (``signoff/pending``) holds the rows
-listed below as of commit c558bda. Their figures come from the runs at
-commit a5ee8d9, and the cause of both is the upright dispatch buffer
-macros, which set the strip at 38.07 um.
+listed below as of commit 5d0c9d5, with the figures of release 1.0.
 
-==========================  ===============================  ==========
-row                         figure                           goal
-==========================  ===============================  ==========
-``top-utilization``         19.8% of the strip, placed top   52%
-``vxu:goals:die_area_um2``  61,013 um2, die 156.06 um tall   52,300 um2
-==========================  ===============================  ==========
+==========================  ====================================  ==========
+row                         figure                                goal
+==========================  ====================================  ==========
+``top-utilization``         19.8% of the strip, placed top        52%
+``vxu:goals:die_area_um2``  61,013 um2, die 156.06 um tall        52,300 um2
+``lane-port-budgets``       3 of 272 entries negative, worst      0 ps
+                            -46.3 ps (``std_credit`` of lane 0)
+==========================  ====================================  ==========
 
-The lane constraint set has not yet been rebudgeted from flat timing. The
-top's own sinks lie 0.6 ps inside their 20 ps limit at SS, so a change of
-the lane tree or of the spread in the top can break it (record "Second
-whole sign-off runs of both levels").
+The first two follow from the upright dispatch buffer macros, which set the
+strip at 38.07 um, after three attempts to turn them failed on their M4 pin
+row. The third follows from the top's flow, which does not time its side of
+the lane ports against the lane budgets (record "Lane port rebudget"). It
+is inside the unit and asks nothing of the chip.

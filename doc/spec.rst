@@ -28,15 +28,15 @@ core clock                 900 MHz (1.111 ns)
 AXI4-Lite clock            450 MHz, divided from the core clock
 throughput                 one micro-op a cycle on independent adds
 lanes                      4, one hardened partition placed four times
-cells, lane                24,754 synthesized, 30,514 after routing
-cells, top                 10,396 synthesized, 14,920 after routing
+cells, lane                24,896 synthesized, 30,576 after routing
+cells, top                 10,393 synthesized, 16,910 after routing
 SRAM macros                15 (12 in the lanes, 3 in the top)
 issue queue entries        20 per queue and lane
 micro-ops held             at most 128
 die                        390.960 x 156.060 um (2.51:1)
 =========================  ===============================================
 
-The cell counts are those of the whole sign-off runs at commit a5ee8d9, and
+The cell counts are those of the whole sign-off runs at commit d89ed2f, and
 the die is derived in section 13.1. The queues hold 20 entries because that
 lane comes nearest to the 25,000 cells planned (24,757 cells at 20 entries
 against 25,441 at 21 in synthesis).
@@ -50,8 +50,8 @@ store beat's bytes 8i to 8i+7 come only from lane i.
 Throughput is measured by the testbench as ``FIGURE uops_per_cycle``, the
 micro-ops accepted over 4,096 cycles after the pipeline fills, divided by
 4,096, with a stream of independent adds, all outputs ready and all credits
-returned. It must be at least 1.0, and both whole sign-off runs at commit
-a5ee8d9 measured 1.0.
+returned. It must be at least 1.0, and the whole sign-off runs at commits
+a5ee8d9 and d89ed2f measured 1.0.
 
 2 Organization
 ==============
@@ -327,8 +327,8 @@ E+6       dependent masked micro-op selected
 The requirement is a select at most seven cycles after E. The path takes six,
 which leaves one cycle for a register added in timing closure. The testbench
 prints the select cycle minus E as a figure, with the compare's last lane in
-lane 3 and the consumer in lane 0, for each pair of element widths. Both
-whole sign-off runs at commit a5ee8d9 measured 6 cycles.
+lane 3 and the consumer in lane 0, for each pair of element widths. The
+whole sign-off runs at commits a5ee8d9 and d89ed2f measured 6 cycles.
 
 6 Reorder
 =========
@@ -572,11 +572,11 @@ The group "other" holds ``aclken``, ``scan_en``, ``scan_in`` and
 loaded with 5 fF.
 
 The top's sign-off times the lanes by their views. In the whole sign-off
-runs at commit a5ee8d9 it meets setup at SS with +83.6 ps and hold at FF
-with +9.1 ps. The project's flat timing check of the same layouts, with
-every lane's extracted wires, meets setup at SS with +60.4 ps and hold at FF
-with +6.9 ps in both modes. The worst hold path at FF lies inside a lane, so
-the lane's own +6.9 ps sets it.
+runs at commit d89ed2f it meets setup at SS with +66.7 ps and hold at FF
+with +9.2 ps. The project's flat timing check of the same layouts, with
+every lane's extracted wires, meets setup at SS with +60.0 ps and hold at FF
+with +5.5 ps in both modes. The worst hold path at FF lies inside a lane, so
+the lane's own +5.5 ps sets it.
 
 Flat timing reads hold at the top's input registers a few picoseconds worse
 than the top alone, because the lanes' registers move the mean clock arrival
@@ -664,7 +664,14 @@ lane's own registers.
 The lane was closed with the rebudgeted set and the top rebuilt on its
 views. The flat timing check of the new layouts then compared every port
 of every instance with the new budgets in both modes (record "Lane port
-budget slack", the table after the rebudget, beside the one before it).
+budget slack", the table after the rebudget, beside the one before it). On
+the layouts of commit d89ed2f the set holds in 269 of the 272 entries.
+The store credit into lane 0 takes 196.3 ps of its 150 ps, because the
+top placed its register 49 um east of the lane pin, and lane 0's
+completion valid is captured 6.8 ps before its 0 ps minimum allows. The
+top's flow times the lanes by their views, so it does not hold its side of
+the lane ports to these budgets. Both misses are listed as open (record
+"Lane port rebudget").
 
 13 Floorplan
 ============
@@ -841,21 +848,21 @@ lanes have their supply pins on M6.
 Because the drops of the two levels add, the static IR-drop limit of 3% per
 rail is shared out as 1.0% in the lane and 2.0% in the top. The drops were
 measured with ideal supplies on each level's supply pins, in the whole
-sign-off runs at commit a5ee8d9. They are listed below.
+sign-off runs at commit d89ed2f. They are listed below.
 
 ==========  =====  ======  ==================  ==============================================
 level       net    limit   drop                worst point
 ==========  =====  ======  ==================  ==============================================
-lane        VDD    1.0%    0.749% (5.24 mV)    register file copy A
+lane        VDD    1.0%    0.748% (5.24 mV)    register file copy A
 lane        VSS    1.0%    0.776% (5.43 mV)    register file copy B
-top         VDD    2.0%    1.420% (9.94 mV)    load register of port block 0, in the rows
-                                               over the scalar copy
-top         VSS    2.0%    1.033% (7.23 mV)    low copy of the dispatch buffer
+top         VDD    2.0%    1.427% (9.99 mV)    load register of port block 0, in the rows
+                                               east of the macros
+top         VSS    2.0%    1.035% (7.24 mV)    low copy of the dispatch buffer
 ==========  =====  ======  ==================  ==============================================
 
-The worst rails of the two levels add to 0.776% + 1.420% = 2.197% against
-the 3% limit. The top's run counts each lane at the 28.56 mW of the lane's
-own run, which gives 142.1 mW for the unit on the workload run. The macros'
+The worst rails of the two levels add to 0.776% + 1.427% = 2.203% against
+the 3% limit. The top's run counts each lane at the 28.53 mW of the lane's
+own run, which gives 142.6 mW for the unit on the workload run. The macros'
 power rests on estimates, so every drop that they cause is an estimate as
 well. In the top's run of the record "Static IR drop of the top and the
 lane", the lanes' own nodes read up to 8.2 mV on VDD, so the two levels add
@@ -899,7 +906,7 @@ on the lanes' mean at SS with the lane pins within 15 ps of each other
 (record "Top registers centred on the lanes' mean arrival").
 
 The measured figures come from the project's clock check on the layouts of
-the whole sign-off runs at commit a5ee8d9. The check times both levels flat
+the whole sign-off runs at commit d89ed2f. The check times both levels flat
 with their extracted wires and counts late arrivals from the ``clk`` port of
 the top, or from a lane's clock pin for the lane's own tree. Its limits bind
 at SS, and TT and FF are reported. The figures are listed below in ps.
@@ -907,30 +914,22 @@ at SS, and TT and FF are reported. The figures are listed below in ps.
 =================================  ======  ===============  ===============  ===============
 figure                             limit   SS               TT               FF
 =================================  ======  ===============  ===============  ===============
-trunk to ``u_lane0/clk``           250     150.0            113.4            92.4
-trunk to ``u_lane1/clk``           250     149.1            112.1            90.7
-trunk to ``u_lane2/clk``           250     145.9            108.9            87.6
-trunk to ``u_lane3/clk``           250     149.0            112.2            91.2
-spread of the lane pins            20      4.1              4.5              4.8
-lane's latest sink from its pin    320     204.3 to 205.3   150.4 to 151.0   120.3 to 120.6
-skew within a lane                 80      18.1             14.5             14.8
-lanes' mean arrival                        344.4            254.7            203.5
-top's own sinks, insertion                 343.7 to 363.7   251.2 to 271.0   198.2 to 217.5
-top's own sinks, skew                      20.0             19.8             19.3
-top's own sinks from the mean      20      -0.7 to +19.4    -3.5 to +16.4    -5.3 to +14.0
-latest sink                        590     363.7            271.0            217.5
-skew across the hierarchy          100     30.6             25.7             24.2
+trunk to ``u_lane0/clk``           250     145.6            109.6            88.7
+trunk to ``u_lane1/clk``           250     149.2            111.1            89.1
+trunk to ``u_lane2/clk``           250     152.4            111.7            88.2
+trunk to ``u_lane3/clk``           250     148.3            112.5            91.8
+spread of the lane pins            20      6.8              2.9              3.6
+lane's latest sink from its pin    320     212.7 to 214.6   155.2 to 156.1   122.5 to 123.0
+skew within a lane                 80      20.7             16.6             14.6
+lanes' mean arrival                        349.4            257.6            205.0
+top's own sinks from the mean      20      -9.9 to +9.8     -7.3 to +9.6     -6.6 to +9.3
+latest sink                        590     367.0            267.8            214.3
+skew across the hierarchy          100     27.9             19.2             17.7
 =================================  ======  ===============  ===============  ===============
 
 Every limit is met at all three corners, and the clock check passes. The
-closest is the top's own sinks against the lanes' mean, which reach +19.4 ps
-at SS and leave 0.6 ps of the 20 ps limit. The lane's own clock check, which
-times the lane alone from its pin, reads its latest sink at 219.0 ps and its
-skew at 18.1 ps at SS.
-
-The flow's final summary of the top takes each lane's tree from its timing
-view and both sides at the midpoint of early and late arrival. It reads the
-top's own sinks at -1.0 to +20.1 ps from the lanes' mean at SS, 0.1 ps over
-the limit, and at -3.6 to +16.0 ps at TT and -5.9 to +13.2 ps at FF. The
-limit is judged by the clock check, because only the check times the lanes'
-extracted trees.
+top's own sinks leave 10.1 ps of their 20 ps limit at SS, where the first
+layouts (commit a5ee8d9) left 0.6 ps. The lane's own clock check, which
+times the lane alone from its pin, reads its latest sink at 226.0 ps and
+its skew at 20.7 ps at SS. The trunk's latest arrival at a lane pin,
+152.4 ps, lies under the 165 ps of source latency in the lane constraints.
