@@ -29,3 +29,7 @@ vxu_eco_1,2026-12-20,vxu,final (flow),73.1,0.0,10.3,0,0,2560.5,,leaf flavour ECO
 signoff_3_lane,2026-12-20,lane,whole sign-off (clean checkout of 9a8620d),46.8,0.0,4.2,0,0,5045.3,54.0,SIGNOFF PASS; record in runs/signoff_3.rst
 signoff_3_vxu,2026-12-20,vxu,whole sign-off (clean checkout of 9a8620d),74.1,0.0,10.0,0,0,2560.5,19.8,SIGNOFF FAIL on electrical (scan_en slew at lane 2 309 ps over 297); die area goal open
 vxu_scan_tree_1,2026-12-20,vxu,final (flow),62.7,0.0,9.4,0,0,,,scan enable tree repaired with case analysis lifted; sign-off electrical passes (worst slew 181 ps)
+record_1_lane,2026-12-20,lane,whole sign-off with --record (clean build of d89ed2f),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; figures written to runs/signoff.csv
+record_1_vxu,2026-12-20,vxu,whole sign-off with --record (clean build of d89ed2f),66.7,0.0,9.2,0,0,2527.8,19.8,SIGNOFF OPEN; die area goal open; own checks: 3 lane port budget entries negative
+release_1_lane,2026-12-20,lane,make signoff and signoff run --release (clean checkout of 5d0c9d5),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS in both; record in runs/release_1.rst
+release_1_vxu,2026-12-20,vxu,make signoff and signoff run --release (clean checkout of 5d0c9d5),66.7,0.0,9.2,0,0,2527.8,19.8,SIGNOFF OPEN and release FAIL on the listed die area goal alone
