@@ -93,19 +93,47 @@ $(LANE_OUT)/views/vxu_lane_%.lib: $(LANE_VIEW_INPUTS)
 	$(call flow_run,flow/lane/views.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_CORNER=$* \
 	  FLOW_SDC=$(abspath $(LANE_VIEW_SDC)),views_$*)
 
+# Budget views of the lane for the top's flow
+# The top is placed, repaired and routed against the lane's port budgets
+# (flow/lane/budget_view.py): with ideal clocks up to placement, and with
+# the mean clock arrival inside the lane, which the views step writes for
+# each corner, from the tree on. Sign-off, flat timing and the hand-off read
+# the lane's own views.
+LANE_BUDGET_INPUTS := flow/lane/budget_view.py constraints/lane_func.sdc constraints/vxu_func.sdc
+
+define budget_view
+	@mkdir -p $(dir $(3))
+	$(PYTHON) flow/lane/budget_view.py --view $(1) --clock $(basename $(1)).clock \
+	  --lane-sdc constraints/lane_func.sdc --top-sdc constraints/vxu_func.sdc \
+	  --clocks $(2) --out $(3)
+endef
+
+$(LANE_OUT)/views/budget/vxu_lane_%.lib: $(LANE_OUT)/views/vxu_lane_%.lib $(LANE_BUDGET_INPUTS)
+	$(call budget_view,$<,propagated,$@)
+
+$(LANE_OUT)/views/ideal/vxu_lane_slow.lib: $(LANE_OUT)/views/vxu_lane_slow.lib $(LANE_BUDGET_INPUTS)
+	$(call budget_view,$<,ideal,$@)
+
+LANE_IDEAL_LIB   := $(LANE_OUT)/views/ideal/vxu_lane_slow.lib
+LANE_BUDGET_LIBS := $(foreach corner,slow typ fast,$(LANE_OUT)/views/budget/vxu_lane_$(corner).lib)
+
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 
 LANE_LEF := $(LANE_OUT)/views/vxu_lane.lef
 
+# From the tree on, the top's stages read the budget views of every corner;
+# the floorplan and placement read the ideal one.
 VXU_ENV = FLOW_TOP=vxu FLOW_OUT=$(abspath $(VXU_OUT)) \
           FLOW_NETLIST=$(abspath $(VXU_NETLIST)) \
           FLOW_SDC=$(abspath constraints/vxu_func.sdc) \
-          FLOW_BLOCK_LEFS=$(abspath $(LANE_LEF)) FLOW_BLOCK_LIBS=$(abspath $(LANE_LIB))
+          FLOW_BLOCK_LEFS=$(abspath $(LANE_LEF)) \
+          FLOW_BLOCK_LIBS=$(abspath $(LANE_OUT)/views/budget/vxu_lane_slow.lib)
+VXU_PLACE_ENV = $(VXU_ENV) FLOW_BLOCK_LIBS=$(abspath $(LANE_IDEAL_LIB))
 
 VXU_FLOORPLAN_INPUTS := $(VXU_NETLIST) constraints/vxu_func.sdc $(SDC_SOURCED) \
-                        $(LANE_LEF) $(LANE_LIB) $(FLOW_COMMON) flow/vxu/settings.tcl \
+                        $(LANE_LEF) $(LANE_IDEAL_LIB) $(FLOW_COMMON) flow/vxu/settings.tcl \
                         flow/vxu/floorplan.tcl flow/vxu/pdn.tcl
 
 .PHONY: floorplan-vxu place-vxu picture-vxu strip-trial
@@ -114,18 +142,18 @@ floorplan-vxu: $(VXU_OUT)/floorplan.odb
 place-vxu: $(VXU_OUT)/placed.odb
 picture-vxu: $(VXU_OUT)/placed.png
 
-$(STAMPS)/floorplan-vxu.sha: $(VXU_NETLIST) $(LANE_LEF) $(LANE_LIB) FORCE
+$(STAMPS)/floorplan-vxu.sha: $(VXU_NETLIST) $(LANE_LEF) $(LANE_IDEAL_LIB) FORCE
 	$(call write_stamp,$(VXU_FLOORPLAN_INPUTS),$(PLATFORM_DIR) $(FLOW_VTS) $(PNR))
 
 $(VXU_OUT)/floorplan.odb: $(STAMPS)/floorplan-vxu.sha
-	$(call flow_run,flow/vxu/floorplan.tcl,$(VXU_OUT),$(VXU_ENV),floorplan)
+	$(call flow_run,flow/vxu/floorplan.tcl,$(VXU_OUT),$(VXU_PLACE_ENV),floorplan)
 
 $(STAMPS)/place-vxu.sha: $(STAMPS)/floorplan-vxu.sha FORCE
 	$(call write_stamp,$(STAMPS)/floorplan-vxu.sha flow/vxu/place.tcl flow/common/scan_stitch.tcl tools/flow_hook.tcl,)
 
 $(VXU_OUT)/placed.odb $(VXU_OUT)/placed.def $(VXU_OUT)/placed.v &: \
     $(STAMPS)/place-vxu.sha $(VXU_OUT)/floorplan.odb
-	$(call flow_run,flow/vxu/place.tcl,$(VXU_OUT),$(VXU_ENV),placed)
+	$(call flow_run,flow/vxu/place.tcl,$(VXU_OUT),$(VXU_PLACE_ENV),placed)
 
 $(VXU_OUT)/placed.png: $(VXU_OUT)/placed.def flow/common/picture.tcl
 	$(call flow_picture,$(abspath $<),$(abspath $@),$(abspath $(LANE_LEF)),900)
@@ -160,7 +188,7 @@ ROUTE_STAGES := cts:cts:cts repair:repair:repaired groute:groute:groute \
 # written, and the target and database of the stage before
 define route_stage
 $(STAMPS)/$(3)-$(1).sha: $(STAMPS)/$(6)-$(1).sha FORCE
-	$$(call write_stamp,$(STAMPS)/$(6)-$(1).sha flow/common/$(4).tcl $(ROUTE_COMMON) flow/$(1)/backend.tcl,$$(FLOW_VTS))
+	$$(call write_stamp,$(STAMPS)/$(6)-$(1).sha flow/common/$(4).tcl $(ROUTE_COMMON) flow/$(1)/backend.tcl $$($(3)_$(1)_INPUTS),$$(FLOW_VTS))
 
 $$($(2)_OUT)/$(5).odb: $(STAMPS)/$(3)-$(1).sha $$($(2)_OUT)/$(7).odb
 	$$(call flow_run,flow/common/$(4).tcl,$$($(2)_OUT),$$($(2)_ENV) FLOW_LEVEL=$(1),$(5))
@@ -182,8 +210,10 @@ endef
 $(eval $(call route_level,lane,LANE))
 $(eval $(call route_level,vxu,VXU))
 
-# The top's timing from the tree on reads the lane's view of every corner.
-$(STAMPS)/cts-vxu.sha: $(foreach corner,typ fast,$(LANE_OUT)/views/vxu_lane_$(corner).lib)
+# The top's timing from the tree on reads the lane's budget view of every
+# corner, whose content joins the tree stage's stamp.
+cts_vxu_INPUTS := $(LANE_BUDGET_LIBS)
+$(STAMPS)/cts-vxu.sha: $(LANE_BUDGET_LIBS)
 
 # The detailed route also writes the extracted wires.
 $(LANE_OUT)/routed.spef: $(LANE_OUT)/routed.odb

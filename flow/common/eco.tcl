@@ -126,6 +126,75 @@ if {[llength $leaves] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Setup on the routed wires
+# ----------------------------------------------------------------------------
+
+# Global route prices the level's leaf clock wires longer than routing
+# builds them, so its hold repair pads a few paths whose routed clocks do not
+# need it, and their routed setup slack can fall under the margin. On every
+# path that ends under the margin, worst first, each data cell of the higher
+# threshold is swapped for its lower-threshold twin, which changes no wire.
+# A swap is kept only if the hold slack through the cell stays at or above
+# the hold margin at every corner. Registers, clock gates and macros are left
+# as they are.
+if {[info exists eco_setup_margin]} {
+  set_propagated_clock [all_clocks]
+  set setup_before [sta::worst_slack -max]
+  lappend eco_lines [format "%-30s %7.1f ps" "setup WNS, before swaps" $setup_before]
+  set swaps 0
+  set refused 0
+  set tried {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                 -slack_max $eco_setup_margin -sort_by_slack]
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+          continue
+        }
+        set inst   [get_cells -of_objects $pin]
+        set name   [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[dict exists $tried $name] || ![regexp {^(.*)_ASAP7_75t_R$} $master -> base]
+            || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} {
+          continue
+        }
+        dict set tried $name 1
+        set twin ${base}_ASAP7_75t_L
+        if {[get_lib_cells -quiet */$twin] eq ""} {
+          continue
+        }
+        replace_cell $name $twin
+        set hold 1e9
+        foreach edge {rise fall} {
+          set slack [get_property $pin slack_min_$edge]
+          if {[string is double -strict $slack] && abs($slack) < 1e9} {
+            set hold [expr {min($hold, $slack)}]
+          }
+        }
+        if {$hold < $hold_margin_tree} {
+          replace_cell $name $master
+          incr refused
+          continue
+        }
+        incr swaps
+        incr changed
+        lappend eco_lines [format "%-30s %s to %s (hold %.1f ps)" "swap $name" $master $twin $hold]
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set setup_after [sta::worst_slack -max]
+  lappend eco_lines [format "%-30s %7d" "cells swapped to LVT" $swaps]
+  lappend eco_lines [format "%-30s %7d" "swaps taken back for hold" $refused]
+  lappend eco_lines [format "%-30s %7.1f ps" "setup WNS, after swaps" $setup_after]
+}
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 

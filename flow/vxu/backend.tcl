@@ -43,6 +43,12 @@ set data_slew_max          80
 set partition_centring_flavours {L R}
 set partition_pin_spread_max   15
 
+# Setup on the routed top
+# Slack that the threshold swaps on the routed top restore on every path,
+# which leaves room for the difference between the router's extraction and
+# sign-off's.
+set eco_setup_margin           5
+
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
