@@ -665,13 +665,52 @@ The lane was closed with the rebudgeted set and the top rebuilt on its
 views. The flat timing check of the new layouts then compared every port
 of every instance with the new budgets in both modes (record "Lane port
 budget slack", the table after the rebudget, beside the one before it). On
-the layouts of commit d89ed2f the set holds in 269 of the 272 entries.
-The store credit into lane 0 takes 196.3 ps of its 150 ps, because the
-top placed its register 49 um east of the lane pin, and lane 0's
-completion valid is captured 6.8 ps before its 0 ps minimum allows. The
-top's flow times the lanes by their views, so it does not hold its side of
-the lane ports to these budgets. Both misses are listed as open (record
-"Lane port rebudget").
+the layouts of commit d89ed2f the set held in 269 of the 272 entries: the
+store credit into lane 0 took 196.3 ps of its 150 ps, because the top
+placed its register 49 um east of the lane pin, and lane 0's completion
+valid was captured 6.8 ps before its 0 ps minimum allowed. The top's flow
+timed the lanes by their own views and so did not hold its side of the
+ports to the budgets. Section 12.3 describes how it does now. On the
+layouts of commit 7256b2a, with the sign-off runs' extracted wires, the set
+holds in all 272 entries, and the budgets were not changed a second time
+(record "Top placed and routed against the lane budgets").
+
+12.3 Budgets in the top's flow
+------------------------------
+
+The top's flow places, repairs and routes against a budget view of the lane,
+made from the lane's own view of each corner by ``flow/lane/budget_view.py``.
+It keeps the view's pins, capacitances, output slews and clock-pin groups,
+and sets every setup, hold and clock-to-output table to a constant that the
+budgets give. The lane's views step writes the mean clock arrival at the
+lane's registers, late and early, for each corner, with the clock pin at the
+slew that the top's tree gives it (30, 22 and 17 ps at SS, TT and FF). With
+T the period, I the mean arrival, U the clock uncertainty and d the top's
+cell derate:
+
+=======================  ===================================================
+table                    constant
+=======================  ===================================================
+input setup              T - I(late) - maximum budget - U(setup, top)
+input hold               I(early) + minimum budget - U(hold, top)
+output, late             (I(late) + T - U(setup, lane) - maximum budget) / d(late)
+output, early            (I(early) + U(hold, lane) - minimum budget) / d(early)
+=======================  ===================================================
+
+The top then times each lane port exactly as flat timing compares it with
+its budget: an input must arrive within its maximum budget of the lanes'
+mean and no earlier than its minimum, and an output leaves the lane at the
+latest and earliest times that the lane's constraints allow. With ideal
+clocks, before the top's tree stands, the router's timer places the lane's
+clock pin early by the view's tree latency at zero slew (its maximum for a
+late launch and a hold capture, its minimum for an early launch and a setup
+capture). The ideal view used up to placement adds that shift back, so that
+the budgets count from the same ideal edge as the top's registers.
+
+Sign-off, flat timing and the hand-off read the lane's own views. Since the
+lane meets its side of each budget in its own sign-off, a top that meets
+the budget views meets flat timing at every lane port, with the lane's
+inside slack to spare.
 
 13 Floorplan
 ============

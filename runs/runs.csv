@@ -33,3 +33,8 @@ record_1_lane,2026-12-20,lane,whole sign-off with --record (clean build of d89ed
 record_1_vxu,2026-12-20,vxu,whole sign-off with --record (clean build of d89ed2f),66.7,0.0,9.2,0,0,2527.8,19.8,SIGNOFF OPEN; die area goal open; own checks: 3 lane port budget entries negative
 release_1_lane,2026-12-20,lane,make signoff and signoff run --release (clean checkout of 5d0c9d5),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS in both; record in runs/release_1.rst
 release_1_vxu,2026-12-20,vxu,make signoff and signoff run --release (clean checkout of 5d0c9d5),66.7,0.0,9.2,0,0,2527.8,19.8,SIGNOFF OPEN and release FAIL on the listed die area goal alone
+vxu_budget_1,2026-12-21,vxu,final (flow),-200.7,,,0,,,,top against budget views of the lane; ideal view counted from 0 where the timer shifts the lane clock pin by its tree latency; stall counter path unrepaired; record runs/top_budget_views.rst
+vxu_budget_2,2026-12-21,vxu,final (flow),-6.4,-11.0,9.6,0,0,2591.0,,ideal view shifted as the timer does; two lane credit returns under budget behind hold buffers from global route; flat: 2 of 272 budget entries negative
+vxu_budget_3,2026-12-21,vxu,final (flow),7.2,0.0,9.6,0,0,2591.0,,threshold swaps of 14 buffers in the ECO stage; flat (flow extraction): 272 of 272 budget entries non-negative
+record_2_lane,2026-12-21,lane,whole sign-off (working tree of 7256b2a),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; layout unchanged from release 1.0
+record_2_vxu,2026-12-21,vxu,whole sign-off with --record (working tree of 7256b2a),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF OPEN on the listed die area goal alone; own checks pass but top utilization; budget table 272 of 272
