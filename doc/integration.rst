@@ -15,8 +15,10 @@ Four identical lanes, one hardened partition placed four times, stand over
 a strip that holds the top logic and the dispatch buffer. These notes are
 for the engineer who places the unit in the chip and feeds its clocks,
 resets, supplies and scan. Ports and behaviour are given in the Shendi-VXU
-interface reference. Most figures come from the record "Release 1.0", a
-clean build of commit 5d0c9d5.
+interface reference. Most figures come from a clean build of commit
+27188f7 (record "Top placed and routed against the lane budgets"). The lane
+is the lane of release 1.0 (commit 5d0c9d5), unchanged; the top was rebuilt
+against the lane's port budgets after it.
 
 2 Placement and power
 =====================
@@ -87,10 +89,10 @@ clock arrives nearest the mean arrival at the registers of the unit, and
 the front end and the load-store unit must be clocked at that insertion.
 The specification gives no fixed figure for it, only the budgets of the
 Shendi-VXU specification, section 15, which limit the insertion from the
-port to any sink to 590 ps at SS. On the layouts of release 1.0 the
-project's clock check found the mean arrival of the lanes at 349.4 ps and
-the top's own sinks at 339.5 to 359.2 ps after the port at SS (205.0 ps
-and 198.4 to 214.3 ps at FF). The latest sink, 367.0 ps at SS, is the
+port to any sink to 590 ps at SS. On the layouts of commit 27188f7 the
+project's clock check found the mean arrival of the lanes at 345.9 ps and
+the top's own sinks at 336.8 to 358.9 ps after the port at SS (205.1 ps
+and 194.1 to 209.1 ps at FF). The latest sink, 361.8 ps at SS, is the
 measured insertion.
 
 The AXI4-Lite clock of 450 MHz is divided from the core clock outside the
@@ -177,9 +179,11 @@ The AXI4-Lite ports count from ``axi_clk``, and in shift each port has 4 ns
 of the 10 ns period.
 
 The sign-off of the top, with the lanes timed by their views, met setup at
-SS with +66.7 ps and hold at FF with +9.2 ps. Flat timing of the same
+SS with +79.1 ps and hold at FF with +8.3 ps. Flat timing of the same
 layouts, with the extracted wires of all four lanes, met setup at SS with
-+60.0 ps and hold at FF with +5.5 ps in both modes (record "Release 1.0").
++60.0 ps and hold at FF with +5.5 ps in both modes, and every lane port in
+every instance held to the lane's port budgets (272 of 272 entries; record
+"Top placed and routed against the lane budgets").
 
 7 Hand-off views
 ================
@@ -232,7 +236,7 @@ The power figures rest on the same macros. The limits give each 64x64 macro
 1.4 mW and each 128x64 macro 1.8 mW at 900 MHz, and the IR runs saw about
 6.9 mA a macro. The run of the top counts each lane at the 28.53 mW of the
 lane run, 142.6 mW for the unit on the workload run. The worst drops,
-0.776% in the lane and 1.427% in the top (Shendi-VXU specification, section
+0.776% in the lane and 1.485% in the top (Shendi-VXU specification, section
 14), are therefore estimates, with ideal supplies on the supply pins of
 each level. No bump map was given, and neither the drop with feeds at bumps
 nor the current density was measured (record "Static IR drop of the top and
@@ -240,27 +244,25 @@ the lane").
 
 The flow of the top takes the lanes' trees from their views. Its estimate
 of the top's own sinks against the lanes' mean, which the clock centring
-stage of the flow uses, read -8.9 to +9.5 ps at SS, where the clock check,
-with the extracted lane trees, finds -9.9 to +9.8 ps against the 20 ps
+stage of the flow uses, read -10.3 to +9.6 ps at SS, where the clock check,
+with the extracted lane trees, finds -9.1 to +13.0 ps against the 20 ps
 limit.
 
 9 Open items
 ============
 
 The pending list of the sign-off (``signoff/pending``) holds the rows
-listed below as of commit 5d0c9d5, with the figures of release 1.0.
+listed below as of commit 27188f7.
 
 ==========================  ====================================  ==========
 row                         figure                                goal
 ==========================  ====================================  ==========
-``top-utilization``         19.8% of the strip, placed top        52%
+``top-utilization``         19.7% of the strip, placed top        52%
 ``vxu:goals:die_area_um2``  61,013 um2, die 156.06 um tall        52,300 um2
-``lane-port-budgets``       3 of 272 entries negative, worst      0 ps
-                            -46.3 ps (``std_credit`` of lane 0)
 ==========================  ====================================  ==========
 
-The first two follow from the upright dispatch buffer macros, which set the
-strip at 38.07 um, after three attempts to turn them failed on their M4 pin
-row. The third follows from the top's flow, which does not time its side of
-the lane ports against the lane budgets (record "Lane port rebudget"). It
-is inside the unit and asks nothing of the chip.
+Both follow from the upright dispatch buffer macros, which set the strip at
+38.07 um, after three attempts to turn them failed on their M4 pin row. The
+row ``lane-port-budgets`` of release 1.0 (3 of 272 entries negative) was
+closed at commit 7256b2a, when the top's flow began to time its side of the
+lane ports against the lane budgets.

@@ -29,14 +29,14 @@ AXI4-Lite clock            450 MHz, divided from the core clock
 throughput                 one micro-op a cycle on independent adds
 lanes                      4, one hardened partition placed four times
 cells, lane                24,896 synthesized, 30,576 after routing
-cells, top                 10,393 synthesized, 16,910 after routing
+cells, top                 10,393 synthesized, 17,453 after routing
 SRAM macros                15 (12 in the lanes, 3 in the top)
 issue queue entries        20 per queue and lane
 micro-ops held             at most 128
 die                        390.960 x 156.060 um (2.51:1)
 =========================  ===============================================
 
-The cell counts are those of the whole sign-off runs at commit d89ed2f, and
+The cell counts are those of the whole sign-off runs at commit 27188f7, and
 the die is derived in section 13.1. The queues hold 20 entries because that
 lane comes nearest to the 25,000 cells planned (24,757 cells at 20 entries
 against 25,441 at 21 in synthesis).
@@ -51,7 +51,7 @@ Throughput is measured by the testbench as ``FIGURE uops_per_cycle``, the
 micro-ops accepted over 4,096 cycles after the pipeline fills, divided by
 4,096, with a stream of independent adds, all outputs ready and all credits
 returned. It must be at least 1.0, and the whole sign-off runs at commits
-a5ee8d9 and d89ed2f measured 1.0.
+a5ee8d9, d89ed2f and 27188f7 measured 1.0.
 
 2 Organization
 ==============
@@ -328,7 +328,8 @@ The requirement is a select at most seven cycles after E. The path takes six,
 which leaves one cycle for a register added in timing closure. The testbench
 prints the select cycle minus E as a figure, with the compare's last lane in
 lane 3 and the consumer in lane 0, for each pair of element widths. The
-whole sign-off runs at commits a5ee8d9 and d89ed2f measured 6 cycles.
+whole sign-off runs at commits a5ee8d9, d89ed2f and 27188f7 measured 6
+cycles.
 
 6 Reorder
 =========
@@ -572,10 +573,10 @@ The group "other" holds ``aclken``, ``scan_en``, ``scan_in`` and
 loaded with 5 fF.
 
 The top's sign-off times the lanes by their views. In the whole sign-off
-runs at commit d89ed2f it meets setup at SS with +66.7 ps and hold at FF
-with +9.2 ps. The project's flat timing check of the same layouts, with
-every lane's extracted wires, meets setup at SS with +60.0 ps and hold at FF
-with +5.5 ps in both modes. The worst hold path at FF lies inside a lane, so
+runs of a clean checkout of commit 27188f7 it meets setup at SS with
++79.1 ps and hold at FF with +8.3 ps. The project's flat timing check of the
+same layouts, with every lane's extracted wires, meets setup at SS with
++60.0 ps and hold at FF with +5.5 ps in both modes. The worst hold path at FF lies inside a lane, so
 the lane's own +5.5 ps sets it.
 
 Flat timing reads hold at the top's input registers a few picoseconds worse
@@ -887,19 +888,19 @@ lanes have their supply pins on M6.
 Because the drops of the two levels add, the static IR-drop limit of 3% per
 rail is shared out as 1.0% in the lane and 2.0% in the top. The drops were
 measured with ideal supplies on each level's supply pins, in the whole
-sign-off runs at commit d89ed2f. They are listed below.
+sign-off runs of a clean checkout of commit 27188f7. They are listed below.
 
 ==========  =====  ======  ==================  ==============================================
 level       net    limit   drop                worst point
 ==========  =====  ======  ==================  ==============================================
 lane        VDD    1.0%    0.748% (5.24 mV)    register file copy A
 lane        VSS    1.0%    0.776% (5.43 mV)    register file copy B
-top         VDD    2.0%    1.427% (9.99 mV)    load register of port block 0, in the rows
-                                               east of the macros
-top         VSS    2.0%    1.035% (7.24 mV)    low copy of the dispatch buffer
+top         VDD    2.0%    1.485% (10.39 mV)   load-write register of port block 0, in
+                                               the rows east of the macros
+top         VSS    2.0%    1.034% (7.24 mV)    low copy of the dispatch buffer
 ==========  =====  ======  ==================  ==============================================
 
-The worst rails of the two levels add to 0.776% + 1.427% = 2.203% against
+The worst rails of the two levels add to 0.776% + 1.485% = 2.261% against
 the 3% limit. The top's run counts each lane at the 28.53 mW of the lane's
 own run, which gives 142.6 mW for the unit on the workload run. The macros'
 power rests on estimates, so every drop that they cause is an estimate as
@@ -942,10 +943,13 @@ the threshold flavour, LVT or RVT, of the leaf buffer in front of each lane
 pin. A flavour keeps the cell's footprint and pins, so no wire changes. Of
 the 16 combinations it keeps the one that centres the top's own sinks best
 on the lanes' mean at SS with the lane pins within 15 ps of each other
-(record "Top registers centred on the lanes' mean arrival").
+(record "Top registers centred on the lanes' mean arrival"). The same stage
+then swaps data cells to LVT on any path of the routed top under 5 ps of
+setup, where the hold slack through the cell allows it (section 12.3,
+record "Top placed and routed against the lane budgets").
 
 The measured figures come from the project's clock check on the layouts of
-the whole sign-off runs at commit d89ed2f. The check times both levels flat
+the whole sign-off runs of a clean checkout of commit 27188f7. The check times both levels flat
 with their extracted wires and counts late arrivals from the ``clk`` port of
 the top, or from a lane's clock pin for the lane's own tree. Its limits bind
 at SS, and TT and FF are reported. The figures are listed below in ps.
@@ -953,22 +957,25 @@ at SS, and TT and FF are reported. The figures are listed below in ps.
 =================================  ======  ===============  ===============  ===============
 figure                             limit   SS               TT               FF
 =================================  ======  ===============  ===============  ===============
-trunk to ``u_lane0/clk``           250     145.6            109.6            88.7
-trunk to ``u_lane1/clk``           250     149.2            111.1            89.1
-trunk to ``u_lane2/clk``           250     152.4            111.7            88.2
-trunk to ``u_lane3/clk``           250     148.3            112.5            91.8
-spread of the lane pins            20      6.8              2.9              3.6
-lane's latest sink from its pin    320     212.7 to 214.6   155.2 to 156.1   122.5 to 123.0
+trunk to ``u_lane0/clk``           250     149.1            111.6            90.2
+trunk to ``u_lane1/clk``           250     147.7            110.5            89.1
+trunk to ``u_lane2/clk``           250     147.8            111.9            91.1
+trunk to ``u_lane3/clk``           250     143.9            108.8            88.8
+spread of the lane pins            20      5.2              3.1              2.3
+lane's latest sink from its pin    320     211.6 to 212.7   154.7 to 155.5   122.3 to 122.9
 skew within a lane                 80      20.7             16.6             14.6
-lanes' mean arrival                        349.4            257.6            205.0
-top's own sinks from the mean      20      -9.9 to +9.8     -7.3 to +9.6     -6.6 to +9.3
-latest sink                        590     367.0            267.8            214.3
-skew across the hierarchy          100     27.9             19.2             17.7
+lanes' mean arrival                        345.9            256.5            205.1
+top's own sinks from the mean      20      -9.1 to +13.0    -10.2 to +7.3    -11.0 to +4.0
+latest sink                        590     361.8            267.1            213.7
+skew across the hierarchy          100     26.8             20.8             19.6
 =================================  ======  ===============  ===============  ===============
 
 Every limit is met at all three corners, and the clock check passes. The
-top's own sinks leave 10.1 ps of their 20 ps limit at SS, where the first
-layouts (commit a5ee8d9) left 0.6 ps. The lane's own clock check, which
+top's own sinks leave 7.0 ps of their 20 ps limit at SS, where the first
+layouts (commit a5ee8d9) left 0.6 ps and release 1.0 left 10.1 ps. The flow's
+own estimate, by which the ECO stage picks the leaf flavours, read -10.3 to
++9.6 ps; the extracted lane trees move the latest of the top's sinks 3.4 ps
+later. The lane's own clock check, which
 times the lane alone from its pin, reads its latest sink at 226.0 ps and
 its skew at 20.7 ps at SS. The trunk's latest arrival at a lane pin,
-152.4 ps, lies under the 165 ps of source latency in the lane constraints.
+149.1 ps, lies under the 165 ps of source latency in the lane constraints.

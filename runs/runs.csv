@@ -38,3 +38,5 @@ vxu_budget_2,2026-12-21,vxu,final (flow),-6.4,-11.0,9.6,0,0,2591.0,,ideal view s
 vxu_budget_3,2026-12-21,vxu,final (flow),7.2,0.0,9.6,0,0,2591.0,,threshold swaps of 14 buffers in the ECO stage; flat (flow extraction): 272 of 272 budget entries non-negative
 record_2_lane,2026-12-21,lane,whole sign-off (working tree of 7256b2a),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; layout unchanged from release 1.0
 record_2_vxu,2026-12-21,vxu,whole sign-off with --record (working tree of 7256b2a),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF OPEN on the listed die area goal alone; own checks pass but top utilization; budget table 272 of 272
+clean_2_lane,2026-12-21,lane,make signoff (clean checkout of 27188f7),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; figures equal to the record
+clean_2_vxu,2026-12-21,vxu,make signoff and hand-off (clean checkout of 27188f7),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF OPEN on the listed die area goal alone; own checks pass but top utilization; budget table 272 of 272; hand-off read-back passes

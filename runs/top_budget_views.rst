@@ -124,7 +124,32 @@ check at SS: trunk 143.9 to 149.1 ps, the top's registers -9.1 to +13.0 ps
 from the lanes' mean (limit 20 ps), latest sink 361.8 ps, skew across the
 hierarchy 26.8 ps. IR: 0.776 % in the lane and 1.485 % in the top.
 
-5 What this leaves
+5 Clean checkout
+================
+
+A clean checkout of commit 27188f7 (the commit that records the figures
+above), with an empty ``build/``, was built with ``make signoff`` and then
+``make handoff handoff-check``, 36 minutes for the first at 10 sign-off
+jobs. The sign-off verdicts and every figure of both levels equal those of
+section 4, and the run compared them with ``runs/signoff.csv`` (top: 17 of 17
+recorded figures within their tolerance):
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN vxu (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+   check-floorplan-vxu  failed, listed in signoff/pending as top-utilization
+   flat-timing  passed
+   budget table: 272 entries, 0 negative; runs/lane_port_budgets.rst
+   hand-off read-back of build/handoff passed
+
+Every other own check passed. The flat timing, clock and IR figures and the
+budget table are those of section 4, and the table that the check wrote
+equals the committed one. The top has 17,453 cells after routing, and the
+top's floorplan check reads 19.7 % against 52 %. ``signoff run --release``
+was not run on this commit.
+
+6 What this leaves
 ==================
 
 The budget was not changed a second time: every entry of the table is
