@@ -146,8 +146,18 @@ recorded figures within their tolerance):
 Every other own check passed. The flat timing, clock and IR figures and the
 budget table are those of section 4, and the table that the check wrote
 equals the committed one. The top has 17,453 cells after routing, and the
-top's floorplan check reads 19.7 % against 52 %. ``signoff run --release``
-was not run on this commit.
+top's floorplan check reads 19.7 % against 52 %.
+
+``signoff run --release`` then ran on each level of the same checkout, with
+an output folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL vxu (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The release run fails an open item, and the top's only one is the listed
+die area goal; its figures equal those above.
 
 6 What this leaves
 ==================
