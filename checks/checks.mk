@@ -229,7 +229,7 @@ check-clock-demo:
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-.PHONY: flat-timing flat-timing-demo
+.PHONY: flat-timing flat-timing-demo flat-coverage-demo
 
 FLAT_SDC_func       ?= constraints/vxu_func.sdc
 FLAT_SDC_shift      ?= constraints/vxu_shift.sdc
@@ -276,6 +276,25 @@ flat-timing-demo:
 	fi
 	@grep 'FLAT TIMING FAIL (func, slow)' $(CHECKS)/flat-demo/make.log
 	@echo "flat timing failed the 300 ps clock, as it must"
+
+# A clock gate held shut and an output left without its budget must fail the
+# coverage of flat timing.
+FLAT_SHUT_GATE := u_dispatch_buffer.u_uop_low.u_clock_gate.u_icg
+
+flat-coverage-demo:
+	@mkdir -p $(CHECKS)/coverage-demo
+	sed 's/{disp_ready}/{cmpl_valid}/' constraints/vxu_func.sdc > $(CHECKS)/coverage-demo/vxu_func.sdc
+	@grep -q '{cmpl_valid} ' $(CHECKS)/coverage-demo/vxu_func.sdc || { echo "no disp_ready budget to drop"; exit 1; }
+	echo 'set_case_analysis 0 [get_pins {$(FLAT_SHUT_GATE)/ENA $(FLAT_SHUT_GATE)/SE}]' \
+	  >> $(CHECKS)/coverage-demo/vxu_func.sdc
+	@if $(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS)/coverage-demo \
+	    FLAT_SDC_func=$(CHECKS)/coverage-demo/vxu_func.sdc FLAT_BUDGETS=$(CHECKS)/coverage-demo/budgets \
+	    > $(CHECKS)/coverage-demo/make.log 2>&1; then \
+	  echo "flat timing passed a shut clock gate and an unconstrained output"; exit 1; \
+	fi
+	@grep 'FLAT TIMING FAIL (func, slow)' $(CHECKS)/coverage-demo/make.log \
+	  | grep 'clock pins without clock' | grep 'unconstrained endpoints, first disp_ready'
+	@echo "flat timing failed the shut clock gate and the unconstrained output, as it must"
 
 # ----------------------------------------------------------------------------
 # IR-drop split

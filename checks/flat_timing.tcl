@@ -39,6 +39,77 @@ puts $handle $annotation
 close $handle
 lappend summary [format "%-28s %d" "drivers without parasitics" $unannotated]
 
+# ----------------------------------------------------------------------------
+# Timing coverage
+# ----------------------------------------------------------------------------
+
+# A register that no clock edge reaches, such as one behind a clock gate that
+# the mode's constants hold shut, is left out of every slack below. Each
+# register and macro clock pin must therefore carry a late and an early
+# arrival.
+set macro_clock_pins [get_pins -quiet -filter "lib_pin_name =~ ?clk" \
+  -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeregfile*"]]
+set registers 0
+set unclocked {}
+foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_clock_pins] {
+  incr registers
+  foreach check {max min} {
+    set arrival [get_property $pin arrival_${check}_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      lappend unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+if {$registers == 0} {
+  error "flat: no registers found"
+}
+lappend summary [format "%-28s %d" "clock pins" $registers]
+lappend summary [format "%-28s %d" "clock pins without clock" [llength $unclocked]]
+if {[llength $unclocked] > 0} {
+  lappend failures "[llength $unclocked] clock pins without clock, first [lindex $unclocked 0]"
+}
+
+# The timer's own setup check lists unclocked pins, loops, generated clocks
+# without a source and unconstrained endpoints. An input port that no pin
+# reads is listed as an endpoint too. The AXI4-Lite byte offsets are such
+# inputs and are only counted.
+sta::redirect_string_begin
+check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
+set setup_report [sta::redirect_string_end]
+set unread {}
+set unconstrained {}
+set category ""
+foreach line [split $setup_report \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.+?)\.$} $line -> count category]} {
+    if {$category ni {"unconstrained endpoint" "unconstrained endpoints"}} {
+      lappend failures "timer setup check: $count $category"
+    }
+    continue
+  }
+  if {$category eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
+    error "flat: setup check line not understood: $line"
+  }
+  if {$category ni {"unconstrained endpoint" "unconstrained endpoints"}} {
+    continue
+  }
+  set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$port eq "" || [get_property $port direction] ne "input"
+      || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] > 0} {
+    lappend unconstrained $name
+  } else {
+    lappend unread $name
+  }
+}
+lappend summary [format "%-28s %d" "unconstrained endpoints" [llength $unconstrained]]
+lappend summary [format "%-28s %d %s" "unread inputs" [llength $unread] [join $unread]]
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
+}
+
 foreach check $checks {
   set kind [dict get {max setup min hold} $check]
   set wns [sta::worst_slack -$check]

@@ -579,6 +579,13 @@ same layouts, with every lane's extracted wires, meets setup at SS with
 +60.0 ps and hold at FF with +5.5 ps in both modes. The worst hold path at FF lies inside a lane, so
 the lane's own +5.5 ps sets it.
 
+The flat timing check also fails when a register or macro clock pin has no
+clock arrival in the mode, when the timer lists an unclocked pin, a loop or
+a generated clock without a source, and on any unconstrained endpoint but
+an input that nothing reads. The four AXI4-Lite byte-offset inputs are the
+only such inputs. Every one of the 31,600 clock pins is timed in both modes
+(record "Flat timing: timing coverage").
+
 Flat timing reads hold at the top's input registers a few picoseconds worse
 than the top alone, because the lanes' registers move the mean clock arrival
 that the port delays count from. With a hold margin of 2 ps in the top's
