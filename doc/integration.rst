@@ -200,10 +200,13 @@ folder       content
 ``gds``      ``vxu.gds``, the unit with four lanes and the three dispatch
              buffer macros placed, and ``vxu_lane.gds``; the register file
              macros are referenced without a layout
-``lef``      ``vxu_lane.lef``, the lane abstract, with the layers it uses
-             (M1 to M6) blocked over its whole area
-``lib``      ``vxu_lane_slow.lib``, ``vxu_lane_typ.lib`` and
-             ``vxu_lane_fast.lib``, the lane timing views
+``lef``      ``vxu.lef``, the unit abstract (390.960 x 156.060 um), and
+             ``vxu_lane.lef``, the lane abstract, each with the layers it
+             uses blocked over its whole area (M1 to M9 and M1 to M6)
+``lib``      ``vxu_slow.lib``, ``vxu_typ.lib`` and ``vxu_fast.lib``, the
+             unit timing views, and ``vxu_lane_slow.lib``,
+             ``vxu_lane_typ.lib`` and ``vxu_lane_fast.lib``, the lane
+             timing views
 ``netlist``  ``vxu_lane.v`` and ``vxu.v``, the final netlists
 ``spef``     both levels' parasitics, one file a corner from the sign-off
              run where it was made from the same layout, else the flow's one
@@ -219,8 +222,18 @@ The lane views cover SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 functional constraints without their driving cells, each in a session of
 its own corner, and each keeps the tree inside the lane but not the source
 latency of the trunk. The constraint sets take the mean-arrival reference
-from the SDC procedures of the sign-off command. No abstract or timing view
-of the whole unit is handed off.
+from the SDC procedures of the sign-off command.
+
+The unit views are written in the same way from the final unit and the
+unit's functional constraints, with each lane taken as its own view of the
+same corner. They keep the unit's clock tree, so the core times the unit's
+ports from its ``clk`` port, and they carry no OCV derate, which the core
+applies. At SS, with 5 fF on each output, their clock-to-output delays of
+five outputs (``cmpl_valid``, ``st_valid``, ``disp_ready``, ``ld_ready``,
+``axi_bvalid``) came within 5 ps of the flat timing of the unit once its 5%
+derate was taken out (record "Unit timing views"). The read-back holds the
+clock-to-output delay of every output of both levels' views in the order
+SS, TT, FF, which a view written with another corner's delays breaks.
 
 8 Estimates
 ===========

@@ -261,6 +261,32 @@ $(VXU_OUT)/final.png: $(VXU_OUT)/final/vxu.def flow/common/picture.tcl
 final-lane: $(addprefix $(LANE_OUT)/final/vxu_lane,.def .gds .v) $(LANE_OUT)/final.png
 final-vxu: $(addprefix $(VXU_OUT)/final/vxu,.def .gds .v) $(VXU_OUT)/final.png
 
+# Views of the unit for the core
+# Each timing view is written from the final unit in a session of its own
+# corner, with each lane taken as its own view of that corner, from the
+# constraints without their driving cell.
+VXU_VIEW_SDC    := $(VXU_OUT)/views/vxu_views.sdc
+VXU_VIEW_INPUTS := $(VXU_OUT)/final/vxu.odb $(VXU_OUT)/routed.spef $(VXU_VIEW_SDC) \
+                   flow/vxu/views.tcl
+
+$(VXU_VIEW_SDC): constraints/vxu_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# The slow session also writes the abstract.
+$(VXU_OUT)/views/vxu_slow.lib $(VXU_OUT)/views/vxu.lef &: $(VXU_VIEW_INPUTS) $(LANE_OUT)/views/vxu_lane_slow.lib
+	$(call flow_run,flow/vxu/views.tcl,$(VXU_OUT),$(VXU_ENV) FLOW_CORNER=slow \
+	  FLOW_BLOCK_LIBS=$(abspath $(LANE_OUT)/views/vxu_lane_slow.lib) \
+	  FLOW_SDC=$(abspath $(VXU_VIEW_SDC)),views_slow)
+
+$(VXU_OUT)/views/vxu_%.lib: $(VXU_VIEW_INPUTS) $(LANE_OUT)/views/vxu_lane_%.lib
+	$(call flow_run,flow/vxu/views.tcl,$(VXU_OUT),$(VXU_ENV) FLOW_CORNER=$* \
+	  FLOW_BLOCK_LIBS=$(abspath $(LANE_OUT)/views/vxu_lane_$*.lib) \
+	  FLOW_SDC=$(abspath $(VXU_VIEW_SDC)),views_$*)
+
+.PHONY: views-vxu
+views-vxu: $(VXU_OUT)/views/vxu.lef $(foreach corner,slow typ fast,$(VXU_OUT)/views/vxu_$(corner).lib)
+
 # ----------------------------------------------------------------------------
 # Routing trials
 # ----------------------------------------------------------------------------

@@ -14,7 +14,11 @@ HANDOFF_FLAT    ?= $(CHECKS)/flat
 HANDOFF_VIEWS := \
   gds/vxu.gds:gds:$(VXU_OUT)/final/vxu.gds \
   gds/vxu_lane.gds:gds:$(LANE_OUT)/final/vxu_lane.gds \
+  lef/vxu.lef:lef:$(VXU_OUT)/views/vxu.lef \
   lef/vxu_lane.lef:lef:$(LANE_LEF) \
+  lib/vxu_slow.lib:liberty:$(VXU_OUT)/views/vxu_slow.lib \
+  lib/vxu_typ.lib:liberty:$(VXU_OUT)/views/vxu_typ.lib \
+  lib/vxu_fast.lib:liberty:$(VXU_OUT)/views/vxu_fast.lib \
   lib/vxu_lane_slow.lib:liberty:$(LANE_OUT)/views/vxu_lane_slow.lib \
   lib/vxu_lane_typ.lib:liberty:$(LANE_OUT)/views/vxu_lane_typ.lib \
   lib/vxu_lane_fast.lib:liberty:$(LANE_OUT)/views/vxu_lane_fast.lib \
@@ -44,7 +48,11 @@ HANDOFF_GDS_NOTE := gds/vxu.gds is the merged unit. Its top cell vxu places four
 HANDOFF_VIEW_NOTE := lib/vxu_lane_*.lib were written from the final lane and its routed \
   parasitics, each in a session of its corner, with lane_func.sdc less its \
   set_driving_cell lines and with no source latency on the clock. lef/vxu_lane.lef \
-  blocks every layer that the lane uses over its whole area.
+  blocks every layer that the lane uses over its whole area. lib/vxu_*.lib were \
+  written from the final unit and its routed parasitics, each in a session of its \
+  corner with every lane as its view of that corner, with vxu_func.sdc less its \
+  set_driving_cell lines; they include the unit's clock tree. lef/vxu.lef blocks \
+  every layer that the unit uses over its whole area.
 
 .PHONY: handoff handoff-check handoff-check-demo
 
@@ -119,7 +127,10 @@ handoff-check:
 	  $(PNR) flow/handoff/read_sdc.tcl)
 	$(call handoff_step,sdc-vxu_shift,env $(HANDOFF_ENV) HANDOFF_TOP=vxu HANDOFF_SDC=vxu_shift.sdc \
 	  $(PNR) flow/handoff/read_sdc.tcl)
-	$(call handoff_step,liberty,env $(HANDOFF_ENV) $(PNR) flow/handoff/read_liberty.tcl)
+	$(call handoff_step,liberty-vxu_lane,env $(HANDOFF_ENV) HANDOFF_TOP=vxu_lane $(PNR) flow/handoff/read_liberty.tcl)
+	$(call handoff_step,liberty-vxu,env $(HANDOFF_ENV) HANDOFF_TOP=vxu $(PNR) flow/handoff/read_liberty.tcl)
+	$(call handoff_step,corners,$(PYTHON) flow/handoff/view_corners.py $(HANDOFF_CHECK) vxu_lane vxu)
+	$(call handoff_step,lef-vxu,env $(HANDOFF_ENV) HANDOFF_TOP=vxu $(PNR) flow/handoff/read_lef.tcl)
 	$(call handoff_step,spef-vxu_lane,env $(HANDOFF_ENV) HANDOFF_TOP=vxu_lane $(PNR) flow/handoff/read_spef.tcl)
 	$(call handoff_step,spef-vxu,env $(HANDOFF_ENV) HANDOFF_TOP=vxu $(PNR) flow/handoff/read_spef.tcl)
 	@if [ -s $(HANDOFF_CHECK_OUT)/failed ]; then \
@@ -133,11 +144,12 @@ handoff-check:
 # ----------------------------------------------------------------------------
 
 # A copy of the hand-off with one lane taken out of the merged GDS, a port
-# renamed in the lane's functional constraints, and the abstract and the
-# typical view cut in half must fail the read-back, in the steps that read
+# renamed in the lane's functional constraints, the lane's abstract and
+# typical view and the unit's abstract cut in half, and the unit's slow view
+# written over its fast one must fail the read-back, in the steps that read
 # those views and in no other.
 HANDOFF_DEMO := $(CHECKS)/handoff-demo
-HANDOFF_DEMO_FAILS := floorplan gds liberty manifest sdc-lane_func
+HANDOFF_DEMO_FAILS := corners floorplan gds lef-vxu liberty-vxu_lane manifest sdc-lane_func
 
 define cut_half
 	head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
@@ -155,6 +167,9 @@ handoff-check-demo:
 	@grep -q 'get_ports scan_enable' $(HANDOFF_DEMO)/views/sdc/lane_func.sdc || { echo "no port to rename"; exit 1; }
 	$(call cut_half,$(HANDOFF)/lef/vxu_lane.lef,$(HANDOFF_DEMO)/views/lef/vxu_lane.lef)
 	$(call cut_half,$(HANDOFF)/lib/vxu_lane_typ.lib,$(HANDOFF_DEMO)/views/lib/vxu_lane_typ.lib)
+	$(call cut_half,$(HANDOFF)/lef/vxu.lef,$(HANDOFF_DEMO)/views/lef/vxu.lef)
+	sed 's/^library (vxu_slow)/library (vxu_fast)/' $(HANDOFF)/lib/vxu_slow.lib > $(HANDOFF_DEMO)/views/lib/vxu_fast.lib
+	@grep -q '^library (vxu_fast)' $(HANDOFF_DEMO)/views/lib/vxu_fast.lib || { echo "no library line to rename"; exit 1; }
 	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK=$(HANDOFF_DEMO)/views \
 	    HANDOFF_CHECK_OUT=$(HANDOFF_DEMO)/check > $(HANDOFF_DEMO)/make.log 2>&1; then \
 	  echo "the read-back passed the damaged views"; exit 1; \
