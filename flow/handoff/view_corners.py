@@ -2,13 +2,6 @@
 # ============================================================================
 # view_corners.py : clock-to-output order of each level's corner views
 # ============================================================================
-"""Every output of a level's timing views must leave the clock later at SS
-than at TT, and later at TT than at FF, both at its latest and at its
-earliest arc. A view written with another corner's delays breaks the order.
-
-Usage: view_corners.py HANDOFF_DIR LEVEL [LEVEL ...]
-"""
-
 import re
 import sys
 
@@ -80,6 +73,8 @@ def clock_to_output(path):
     return arcs
 
 
+# A view written with another corner's delays breaks the order SS > TT > FF
+# of an output's clock-to-output delay.
 def check_level(folder, level):
     faults = []
     views = {}
@@ -112,8 +107,7 @@ def check_level(folder, level):
 
 def main():
     if len(sys.argv) < 3:
-        print(__doc__)
-        print("handoff corners FAIL: no hand-off folder and level given")
+        print("handoff corners FAIL: give the hand-off folder and one or more levels")
         return 1
     folder = sys.argv[1]
     faults = []
