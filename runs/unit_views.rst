@@ -49,6 +49,9 @@ views and ``make handoff-check`` passed every step:
    handoff corners PASS: 422 outputs of 2 levels in order SS > TT > FF
    handoff lef-vxu PASS: macro vxu of 390.960 x 156.060 um with the 885 pins of lib/vxu_slow.lib
 
+A clean checkout of commit 9e64719 (run clean_4) gave the same read-back
+and the same demonstration, with the same figures.
+
 On outputs, the latest fast arc is at most 0.50 of the slow one in the lane
 views and 0.55 in the unit views. ``make handoff-check-demo``, whose damaged
 copy now also has the unit abstract cut in half and the unit's slow view
