@@ -76,5 +76,11 @@ ps at TT and 181.1 to 305.6 ps at FF for the same arc.
 =============
 
 The lane alone is not run through this check, since its own sign-off run
-times it. The coverage of the flow's stage reports, which time with every
-corner loaded, was not measured.
+times it. The coverage of the flow's stage reports, which time with SS and
+FF loaded in one session, was not measured. One hazard of such a session was
+read once on the final top: a divided clock can take the slow corner's
+latency up to its divider at the fast corner too. The AXI4-Lite clock,
+generated at its clock gate's output, arrives there at 138.9 ps and at the
+register ``u_axi.aw_held_q`` at 157.0 ps at FF in both the two-corner and a
+fast-only session, and the hold slack into that register is 17.1 and
+17.3 ps.
