@@ -48,3 +48,5 @@ clean_3_vxu,2026-12-21,vxu,make signoff (clean checkout of b3acb15),79.1,0.0,8.3
 unit_views_1,2026-12-21,vxu,abstract and timing views (layouts of clean_3),,,,,,,,unit LEF and Liberty per corner in the hand-off; read-back passes (885 pins; 422 outputs in order SS > TT > FF); damaged copy fails in the expected steps; view within 4.8 ps of flat timing at SS without OCV
 clean_4_lane,2026-12-21,lane,make signoff (clean checkout of 9e64719),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; final DEF identical to clean_3
 clean_4_vxu,2026-12-21,vxu,make signoff and hand-off (clean checkout of 9e64719),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF OPEN on the listed die area goal alone; own checks pass but top utilization; hand-off 33 views read back; damaged copy fails in the expected steps
+release_3_lane,2026-12-21,lane,signoff run --release (clean checkout of 9e64719),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; release 1.1
+release_3_vxu,2026-12-21,vxu,signoff run --release (clean checkout of 9e64719),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF FAIL on the listed die area goal alone; release 1.1
