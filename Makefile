@@ -7,7 +7,9 @@ SHELL         := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-BUILD  := build
+include flow/grades.mk
+
+BUILD  := $(GRADE_BUILD)
 STAMPS := $(BUILD)/stamps
 
 # ----------------------------------------------------------------------------
@@ -94,7 +96,7 @@ synth-lane: $(LANE_NETLIST)
 	@cat $(LANE_SYNTH)/counts.txt
 
 $(STAMPS)/synth-lane.sha: FORCE
-	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/lane_func.sdc tools/synth.tcl,$(synth_options) $(LANE_MACRO_LIBS) $(SYNTH_RUN))
+	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/lane_func.sdc tools/synth.tcl,$(synth_options) $(LANE_MACRO_LIBS) $(SYNTH_RUN) $(GRADE))
 
 # Each level is synthesized into a folder of its own and moved into place
 # only when it succeeds, so a failed run leaves the last netlist intact.
@@ -116,7 +118,7 @@ synth-vxu: $(VXU_NETLIST)
 	@cat $(VXU_SYNTH)/counts.txt
 
 $(STAMPS)/synth-vxu.sha: $(VXU_LANE_LIB) FORCE
-	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/vxu_func.sdc tools/synth.tcl $(VXU_LANE_LIB),$(synth_options) $(VXU_MACRO_LIBS) $(VXU_LANE_LIB) $(SYNTH_RUN))
+	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/vxu_func.sdc tools/synth.tcl $(VXU_LANE_LIB),$(synth_options) $(VXU_MACRO_LIBS) $(VXU_LANE_LIB) $(SYNTH_RUN) $(GRADE))
 
 $(VXU_NETLIST): $(STAMPS)/synth-vxu.sha
 	@echo "synthesis of vxu in $(VXU_SYNTH)"
@@ -155,6 +157,17 @@ $(EQ_LANE)/proved: $(STAMPS)/eq-lane.sha
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Sign-off configurations of the grade
+# ----------------------------------------------------------------------------
+# Each grade has a configuration of each level, and every run of a level
+# writes into the grade's build folder.
+LANE_CONFIG := signoff/lane$(GRADE_SUFFIX).toml
+VXU_CONFIG  := signoff/vxu$(GRADE_SUFFIX).toml
+LANE_DESIGN := designs/lane$(GRADE_SUFFIX).json
+VXU_DESIGN  := $(if $(GRADE_SUFFIX),designs/vxu$(GRADE_SUFFIX).json,design.json)
+SIGNOFF_CONFIG_FILES := $(wildcard signoff/*.toml)
+
+# ----------------------------------------------------------------------------
 # Early sign-off
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -169,26 +182,26 @@ early: early-lane early-vxu
 early-lane: $(BUILD)/signoff-early-lane/passed
 
 EARLY_LANE_INPUTS := $(LANE_PLACED_DEF) constraints/lane_func.sdc constraints/lane_shift.sdc \
-                     signoff/lane.toml signoff/lane.limits.toml designs/lane.json $(RTL_FILES)
+                     $(SIGNOFF_CONFIG_FILES) $(LANE_DESIGN) $(RTL_FILES)
 
 $(STAMPS)/early-lane.sha: place-lane FORCE
 	$(call write_stamp,$(EARLY_LANE_INPUTS),)
 
 $(BUILD)/signoff-early-lane/passed: $(STAMPS)/early-lane.sha
-	signoff run signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(@D) -j $(THREADS)
+	signoff run $(LANE_CONFIG) --early $(LANE_PLACED_DEF) --out $(@D) -j $(THREADS)
 	touch $@
 
 early-vxu: $(BUILD)/signoff-early-vxu/passed
 
 EARLY_VXU_INPUTS := $(VXU_EARLY_INPUT) constraints/vxu_func.sdc constraints/vxu_shift.sdc \
-                    signoff/vxu.toml signoff/vxu.limits.toml design.json $(RTL_FILES) \
+                    $(SIGNOFF_CONFIG_FILES) $(VXU_DESIGN) $(RTL_FILES) \
                     $(LANE_LEF) $(foreach corner,slow typ fast,$(LANE_OUT)/views/vxu_lane_$(corner).lib)
 
 $(STAMPS)/early-vxu.sha: $(VXU_EARLY_INPUT) views-lane FORCE
 	$(call write_stamp,$(EARLY_VXU_INPUTS),)
 
 $(BUILD)/signoff-early-vxu/passed: $(STAMPS)/early-vxu.sha
-	signoff run signoff/vxu.toml --early $(VXU_EARLY_INPUT) --out $(@D) -j $(THREADS)
+	signoff run $(VXU_CONFIG) --early $(VXU_EARLY_INPUT) --out $(@D) -j $(THREADS)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -198,8 +211,8 @@ $(BUILD)/signoff-early-vxu/passed: $(STAMPS)/early-vxu.sha
 
 bench: $(BUILD)/signoff-bench/passed
 
-BENCH_INPUTS := $(RTL_FILES) $(RTL_HEADERS) $(MACRO_MODELS) $(BENCH_FILES) design.json \
-                signoff/vxu.toml signoff/vxu.limits.toml signoff/pending
+BENCH_INPUTS := $(RTL_FILES) $(RTL_HEADERS) $(MACRO_MODELS) $(BENCH_FILES) $(VXU_DESIGN) \
+                $(SIGNOFF_CONFIG_FILES) signoff/pending
 
 $(STAMPS)/bench.sha: FORCE
 	$(call write_stamp,$(BENCH_INPUTS),)
@@ -207,7 +220,7 @@ $(STAMPS)/bench.sha: FORCE
 # Coverage and mutants run on every landing, since the bench passes and the
 # RTL is frozen.
 $(BUILD)/signoff-bench/passed: $(STAMPS)/bench.sha
-	signoff run signoff/vxu.toml --only lock,design,bench,coverage,mutants --out $(@D) -j $(THREADS)
+	signoff run $(VXU_CONFIG) --only lock,design,bench,coverage,mutants --out $(@D) -j $(THREADS)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -226,10 +239,10 @@ signoff: signoff-lane signoff-vxu
 	$(MAKE) own-checks
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
-	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS)
+	signoff run $(LANE_CONFIG) --out $(BUILD)/signoff/lane -j $(SIGNOFF_JOBS)
 
 signoff-vxu: signoff-lane $(VXU_NETLIST) $(VXU_FINAL) views-lane
-	signoff run signoff/vxu.toml -j $(SIGNOFF_JOBS)
+	signoff run $(VXU_CONFIG) --out $(BUILD)/signoff/vxu -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

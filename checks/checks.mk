@@ -25,7 +25,7 @@ CHECK_SLVT_LAYOUTS  ?= $(call latest,$(LANE_OUT)/final/vxu_lane.def,$(LANE_OUT)/
 CHECK_SIGNOFF_DIR   ?= $(BUILD)/signoff
 CHECK_LANE_REPORT   ?= $(CHECK_SIGNOFF_DIR)/lane/report.json
 CHECK_VXU_REPORT    ?= $(CHECK_SIGNOFF_DIR)/vxu/report.json
-FLAT_BUDGETS        ?= runs/lane_port_budgets
+FLAT_BUDGETS        ?= $(GRADE_BUDGETS)
 
 # A check fails at once on an input that is missing or empty.
 define require
@@ -264,11 +264,13 @@ flat-timing:
 	$(PYTHON) checks/budget_table.py $(CHECKS)/flat/budgets $(FLAT_BUDGETS) || failed="$$failed budgets"; \
 	if [ -n "$$failed" ]; then echo "flat timing failed in:$$failed"; exit 1; fi
 
-# A clock period cut to 300 ps must fail setup.
+# A clock period cut to 300 ps, in every grade, must fail setup.
 flat-timing-demo:
 	@mkdir -p $(CHECKS)/flat-demo
-	sed 's/^set period 1111$$/set period 300/' constraints/vxu_func.sdc > $(CHECKS)/flat-demo/vxu_func.sdc
-	@grep -q '^set period 300$$' $(CHECKS)/flat-demo/vxu_func.sdc || { echo "no period line to cut"; exit 1; }
+	sed 's/^set grade_periods .*$$/set grade_periods {900mhz 300 1ghz 300}/' constraints/vxu_func.sdc \
+	  > $(CHECKS)/flat-demo/vxu_func.sdc
+	@grep -q '^set grade_periods {900mhz 300 1ghz 300}$$' $(CHECKS)/flat-demo/vxu_func.sdc \
+	  || { echo "no period line to cut"; exit 1; }
 	@if $(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS)/flat-demo \
 	    FLAT_SDC_func=$(CHECKS)/flat-demo/vxu_func.sdc FLAT_BUDGETS=$(CHECKS)/flat-demo/budgets \
 	    > $(CHECKS)/flat-demo/make.log 2>&1; then \
@@ -334,7 +336,7 @@ check-mask-netlist: $(CHECK_CELLS)/cells.f
 	cp $(CHECK_MASK_NETLIST) $(CHECKS)/mask/vxu.v
 	$(SIM) $(SIM_GATES) $(SIM_CELLS) $(SIM_INCLUDE) tb $(SIM_INCLUDE) model \
 	  $(sort $(wildcard rtl/macros/*.v)) $(CHECKS)/mask/vxu_lane.v $(CHECKS)/mask/vxu.v \
-	  model/vxu_model_pkg.sv tb/vxu_tb.sv $(SIM_TOP) vxu_tb +test=mask_bound +period_ns=1.111 \
+	  model/vxu_model_pkg.sv tb/vxu_tb.sv $(SIM_TOP) vxu_tb +test=mask_bound +period_ns=$(GRADE_PERIOD_NS) \
 	  > $(CHECKS)/mask/mask_bound.log 2>&1 || { tail -30 $(CHECKS)/mask/mask_bound.log; exit 1; }
 	$(PYTHON) checks/bench_result.py $(CHECKS)/mask/mask_bound.log \
 	  --figure mask_path_cycles --max $(MASK_PATH_MAX)

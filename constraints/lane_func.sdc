@@ -5,9 +5,22 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The release clocks clk at 1,111 ps (900 MHz) and the 1 GHz grade at
+# 1,000 ps; every other figure here is the same in both. The flow, the checks
+# and sign-off name the grade in the environment variable VXU_GRADE, and
+# without it these are the release's constraints.
+set grade_periods {900mhz 1111 1ghz 1000}
+set grade [expr {[info exists ::env(VXU_GRADE)] ? $::env(VXU_GRADE) : "900mhz"}]
+if {![dict exists $grade_periods $grade]} {
+  error "unknown speed grade '$grade' in VXU_GRADE"
+}
+
+# ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-set period 1111
+set period [dict get $grade_periods $grade]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -5,9 +5,22 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The release clocks clk at 1,111 ps (900 MHz) and the 1 GHz grade at
+# 1,000 ps; every other figure here is the same in both. The flow, the checks
+# and sign-off name the grade in the environment variable VXU_GRADE, and
+# without it these are the release's constraints.
+set grade_periods {900mhz 1111 1ghz 1000}
+set grade [expr {[info exists ::env(VXU_GRADE)] ? $::env(VXU_GRADE) : "900mhz"}]
+if {![dict exists $grade_periods $grade]} {
+  error "unknown speed grade '$grade' in VXU_GRADE"
+}
+
+# ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-set period 1111
+set period [dict get $grade_periods $grade]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -89,13 +102,13 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # ----------------------------------------------------------------------------
 # rst_n is asserted asynchronously into the core reset synchronizer and must
 # reach its flops within one clk period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 # The release of rst_n passes through the synchronizer, so hold is not checked.
 set_false_path -hold -from [get_ports rst_n]
 
 # aresetn is asserted asynchronously into the AXI reset synchronizer and must
 # reach its flops within one axi_clk period.
-set_max_delay 2222 -ignore_clock_latency -from [get_ports aresetn]
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports aresetn]
 # The release of aresetn passes through the synchronizer, so hold is not checked.
 set_false_path -hold -from [get_ports aresetn]
 

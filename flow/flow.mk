@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_THREADS ?= 8
-FLOW_VTS     ?= $(SYNTH_VT)
+FLOW_VTS     ?= $(GRADE_FLOW_VTS)
 OPENROAD     ?= openroad
 
 LANE_OUT     := $(BUILD)/lane

@@ -54,6 +54,11 @@ HANDOFF_VIEW_NOTE := lib/vxu_lane_*.lib were written from the final lane and its
   set_driving_cell lines; they include the unit's clock tree. lef/vxu.lef blocks \
   every layer that the unit uses over its whole area.
 
+HANDOFF_GRADE_NOTE := These views are of the $(GRADE) speed grade, clk at $(GRADE_PERIOD_NS) ns. \
+  The constraints in sdc/ are those of both grades and take clk's period from the \
+  environment variable VXU_GRADE (900mhz, the default, or 1ghz): read them with \
+  VXU_GRADE=$(GRADE).
+
 .PHONY: handoff handoff-check handoff-check-demo
 
 # The flat timing report is taken from the flat timing check, which must
@@ -66,7 +71,7 @@ handoff: $(HANDOFF_SOURCES)
 	  $(foreach entry,$(HANDOFF_LEVELS),--level $(subst :, ,$(entry))) \
 	  --flat $(HANDOFF_FLAT) \
 	  --optional timing/lane_port_budgets.rst report $(FLAT_BUDGETS).rst \
-	  --note "$(HANDOFF_GDS_NOTE)" --note "$(HANDOFF_VIEW_NOTE)"
+	  --note "$(HANDOFF_GRADE_NOTE)" --note "$(HANDOFF_GDS_NOTE)" --note "$(HANDOFF_VIEW_NOTE)"
 	@mv $(HANDOFF).new $(HANDOFF)
 	@sed -n '/^# Notes/,$$p' $(HANDOFF)/MANIFEST
 

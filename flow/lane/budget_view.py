@@ -46,6 +46,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -67,6 +68,22 @@ def sdc_number(sdc, pattern, what, path):
     if not match:
         fail(f"{what} not found in {path}")
     return float(match.group(1))
+
+
+def grade_period(sdc, path):
+    """Period of clk in the speed grade that VXU_GRADE names, as the
+    constraints choose it: the release's when the variable is unset."""
+    match = re.search(r"(?m)^set grade_periods \{([^}]*)\}$", sdc)
+    if not match:
+        fail(f"grade periods not found in {path}")
+    fields = match.group(1).split()
+    if len(fields) % 2:
+        fail(f"grade periods not understood in {path}: {match.group(1)}")
+    periods = dict(zip(fields[0::2], fields[1::2]))
+    grade = os.environ.get("VXU_GRADE", "900mhz")
+    if grade not in periods:
+        fail(f"unknown speed grade '{grade}' in VXU_GRADE for {path}")
+    return float(periods[grade])
 
 
 def budget_table(sdc, name, path):
@@ -123,8 +140,8 @@ def main():
 
     lane_sdc = read(args.lane_sdc)
     top_sdc = read(args.top_sdc)
-    period = sdc_number(lane_sdc, r"set period ([\d.]+)", "period", args.lane_sdc)
-    top_period = sdc_number(top_sdc, r"set period ([\d.]+)", "period", args.top_sdc)
+    period = grade_period(lane_sdc, args.lane_sdc)
+    top_period = grade_period(top_sdc, args.top_sdc)
     if period != top_period:
         fail(f"lane period {period} differs from the top's {top_period}")
     lane_setup_u = sdc_number(lane_sdc, r"set_clock_uncertainty -setup ([\d.]+) \[get_clocks clk\]",

@@ -1,0 +1,33 @@
+# ============================================================================
+# lane-1ghz.toml : sign-off configuration of the lane partition, 1 GHz grade
+# ============================================================================
+
+include = ["signoff/lane.limits.toml", "signoff/common/lane.toml"]
+design  = "designs/lane-1ghz.json"
+
+[files]
+synth = "build/1ghz/lane/synth/vxu_lane.v"
+def   = "build/1ghz/lane/final/vxu_lane.def"
+gds   = "build/1ghz/lane/final/vxu_lane.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_func.sdc"]
+vars = { VXU_GRADE = "1ghz" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_shift.sdc"]
+vars = { VXU_GRADE = "1ghz" }
+
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+# The grade's own target: clk at 1,000 ps or less
+[[goal]]
+figure = "period_ns"
+max = 1.0
