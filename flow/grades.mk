@@ -30,8 +30,9 @@ ifeq ($(GRADE),900mhz)
 GRADE_BUILD     := build
 GRADE_SUFFIX    :=
 
-# Clock period that the bench runs at, in ns
+# Clock period that the bench runs at, in ns, and the clock in MHz
 GRADE_PERIOD_NS := 1.111
+GRADE_MHZ       := 900
 
 # Placement, tree, repair and routing take the threshold voltages that
 # synthesis maps to, LVT and RVT.
@@ -50,6 +51,7 @@ ifeq ($(GRADE),1ghz)
 GRADE_BUILD     := build/1ghz
 GRADE_SUFFIX    := -1ghz
 GRADE_PERIOD_NS := 1.0
+GRADE_MHZ       := 1000
 
 # Synthesis, placement, tree, repair and routing take LVT and RVT, as in
 # the release. A first run that let repair swap cells to SLVT from placement

@@ -23,6 +23,12 @@ name = "shift"
 sdc  = ["constraints/lane_shift.sdc"]
 vars = { VXU_GRADE = "1ghz" }
 
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run of the bench at the grade's period
+[power]
+workload = "test=workload,period_ns=1.0"
 
 # ----------------------------------------------------------------------------
 # Grade

@@ -22,3 +22,10 @@ vars = { VXU_GRADE = "900mhz" }
 name = "shift"
 sdc  = ["constraints/lane_shift.sdc"]
 vars = { VXU_GRADE = "900mhz" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run of the bench
+[power]
+workload = "test=workload"

@@ -34,6 +34,13 @@ sdc  = ["constraints/vxu_shift.sdc"]
 vars = { VXU_GRADE = "1ghz" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run of the bench at the grade's period
+[power]
+workload = "test=workload,period_ns=1.0"
+
+# ----------------------------------------------------------------------------
 # Grade
 # ----------------------------------------------------------------------------
 # The grade's own target: clk at 1,000 ps or less

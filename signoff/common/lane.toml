@@ -179,9 +179,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-[power]
-workload = "test=workload"

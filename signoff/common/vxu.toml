@@ -54,9 +54,3 @@ scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["shift"]
 reason = "the reset synchronizers are on no scan chain, so shift leaves their structure as in functional mode"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-[power]
-workload = "test=workload"
