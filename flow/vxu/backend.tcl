@@ -56,8 +56,11 @@ set eco_setup_margin           5
 set setup_margin_tree      10
 # Flat timing reads hold at the top's input registers a few picoseconds
 # worse than the top alone, where the lanes' registers move the mean clock
-# arrival that the port delays count from, so the top keeps 10 ps.
-set hold_margin_tree       10
+# arrival that the port delays count from, so the top keeps 10 ps. In the
+# 1 GHz grade the top kept 10 ps here and read 7.2 ps at FF in sign-off
+# (scan shift paths of the mask unit), under the release's 8.3 ps, so the
+# grade keeps 13 ps (record "1 GHz grade: sign-off").
+set hold_margin_tree       [dict get {900mhz 10 1ghz 13} $::env(VXU_GRADE)]
 
 # ----------------------------------------------------------------------------
 # Routing
