@@ -463,6 +463,10 @@ alternating pattern that this definition assumes. Paths between ``clk`` and
 
 The clock uncertainty is 33 ps for setup and 8 ps for hold in both modes.
 
+The periods above are those of the release, 900 MHz. The unit is also built
+as a 1 GHz speed grade, with ``clk`` at 1.000 ns and ``axi_clk`` at
+2.000 ns (section 16).
+
 10 Resets
 =========
 
@@ -986,3 +990,51 @@ later. The lane's own clock check, which
 times the lane alone from its pin, reads its latest sink at 226.0 ps and
 its skew at 20.7 ps at SS. The trunk's latest arrival at a lane pin,
 149.1 ps, lies under the 165 ps of source latency in the lane constraints.
+
+16 Speed grades
+===============
+
+The unit is built in two speed grades from the same frozen RTL (commit
+a1b0e55), listed below. The 1 GHz grade is a new implementation of the
+released design, not a derivative: each level is synthesized for the
+grade's period and taken through the same floorplan, outline, macro
+placement, pin order, power grid, scan architecture and scripts, and each
+netlist is proved equal to the RTL.
+
+==============  =========  ==========  ==========  ==========================  ==========================
+grade           ``clk``    ``axi_clk`` shift       build                       sign-off configurations
+==============  =========  ==========  ==========  ==========================  ==========================
+900 MHz         1,111 ps   2,222 ps    10 ns       ``make`` (``build/``)       ``lane``, ``vxu``
+1 GHz           1,000 ps   2,000 ps    10 ns       ``make GRADE=1ghz``         ``lane-1ghz``, ``vxu-1ghz``
+                                                   (``build/1ghz/``)
+==============  =========  ==========  ==========  ==========================  ==========================
+
+Every other figure of this specification holds in both grades, in absolute
+terms: the uncertainty of 33 ps for setup and 8 ps for hold; the outside
+delays of 500 ps on dispatch, 555 ps on load and store data, 445 ps on
+completion and 1,100 ps on AXI4-Lite, which are delays of the front end and
+the load-store unit and do not shrink with the unit's clock; the clock
+insertion of at most 590 ps, and 320 ps inside each lane instance; the skew
+of 80 ps inside a lane and 100 ps across the hierarchy; the window of the
+top's registers around the lanes' mean arrival; at most 25% SLVT cells;
+the static IR drop of 1.0% in the lane and 2.0% in the top; setup at SS
+with 5% OCV and hold at SS and FF; a mask path of at most 7 cycles and one
+micro-op a cycle on the workload, with the bench clocked at the grade's
+period.
+
+The constraint files serve both grades. They take the period of ``clk``
+from the environment variable ``VXU_GRADE`` (``900mhz``, the default, or
+``1ghz``), which the build and both grades' sign-off configurations set. The
+lane's port budgets (section 12.2) are the same in both grades: they are
+outside delays in the top, not shares of the period, and the per-instance
+budget table of the 1 GHz grade, built by the same flat timing check at
+1,000 ps, has every entry met. The settings of the flow that differ by
+grade stand in ``flow/grades.mk``; at present only the build folder, the
+sign-off configurations, the bench period and the file of the budget table
+differ.
+
+The register file macros' power is the locked estimate at 900 MHz (1.4 mW
+for ``fakeregfile_64x64`` and 1.8 mW for ``fakeregfile_128x64``), and the
+1 GHz grade's power and IR figures rest on it. Its IR drop with the macros'
+power scaled to 1 GHz is given once, as an estimate, in the record of its
+sign-off.
