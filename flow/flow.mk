@@ -294,12 +294,12 @@ views-vxu: $(VXU_OUT)/views/vxu.lef $(foreach corner,slow typ fast,$(VXU_OUT)/vi
 # the sign-off run of the same layout, once as it stands and once with the
 # register file macros' locked power (an estimate at 900 MHz: 1.4 mW for
 # each lane macro, 1.8 mW for each dispatch buffer macro) scaled to the
-# grade's clock. Sign-off alone judges the drop; this is an estimate.
-IR_MACRO_MW_lane := fakeregfile_64x64 1.4
-IR_MACRO_MW_vxu  := fakeregfile_128x64 1.8
+# grade's clock. At the top each lane also draws its three macros' share.
+# Sign-off alone judges the drop; this is an estimate.
+ir_extra = $(shell awk 'BEGIN { printf "%.4f", $(1) * ($(GRADE_MHZ) / 900 - 1) }')
 
-ir_scaled_case = scaled $(word 1,$(IR_MACRO_MW_$(1))) \
-  $(shell awk 'BEGIN { printf "%.4f", $(word 2,$(IR_MACRO_MW_$(1))) * ($(GRADE_MHZ) / 900 - 1) }')
+IR_CASES_lane := scaled {fakeregfile_64x64 $(call ir_extra,1.4)}
+IR_CASES_vxu  := scaled {fakeregfile_128x64 $(call ir_extra,1.8) vxu_lane $(call ir_extra,3 * 1.4)}
 
 .PHONY: ir-estimate ir-estimate-lane ir-estimate-vxu
 ir-estimate: ir-estimate-lane ir-estimate-vxu
@@ -308,14 +308,14 @@ ir-estimate-lane: $(LANE_OUT)/final/vxu_lane.odb
 	$(call require,$(BUILD)/signoff/lane/power/instances.tsv)
 	$(call flow_run,flow/common/ir_estimate.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_LEVEL=lane \
 	  FLOW_IR_POWER=$(abspath $(BUILD)/signoff/lane/power/instances.tsv) \
-	  FLOW_IR_CASES="$(call ir_scaled_case,lane)" FLOW_IR_OUT=$(abspath $(LANE_OUT)/ir_estimate),ir_estimate)
+	  FLOW_IR_CASES="$(IR_CASES_lane)" FLOW_IR_OUT=$(abspath $(LANE_OUT)/ir_estimate),ir_estimate)
 	@cat $(LANE_OUT)/ir_estimate/ir_estimate.txt
 
 ir-estimate-vxu: $(VXU_OUT)/final/vxu.odb
 	$(call require,$(BUILD)/signoff/vxu/power/instances.tsv)
 	$(call flow_run,flow/common/ir_estimate.tcl,$(VXU_OUT),$(VXU_ENV) FLOW_LEVEL=vxu \
 	  FLOW_IR_POWER=$(abspath $(BUILD)/signoff/vxu/power/instances.tsv) \
-	  FLOW_IR_CASES="$(call ir_scaled_case,vxu)" FLOW_IR_OUT=$(abspath $(VXU_OUT)/ir_estimate),ir_estimate)
+	  FLOW_IR_CASES="$(IR_CASES_vxu)" FLOW_IR_OUT=$(abspath $(VXU_OUT)/ir_estimate),ir_estimate)
 	@cat $(VXU_OUT)/ir_estimate/ir_estimate.txt
 
 # ----------------------------------------------------------------------------

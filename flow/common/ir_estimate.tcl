@@ -8,8 +8,9 @@
 # same layout listed (its power/instances.tsv, given in FLOW_IR_POWER), and
 # each supply net is fed at its block pins on their highest layer, as in
 # sign-off. The drop is solved once with those powers, and once for each
-# case of FLOW_IR_CASES, a list of name, macro master and power in mW added
-# to each of its instances. The results go to FLOW_IR_OUT.
+# case of FLOW_IR_CASES, a list of case names each followed by a list of
+# masters and the power in mW added to each instance of that master. The
+# results go to FLOW_IR_OUT.
 
 set stage_start [clock seconds]
 source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/settings.tcl
@@ -141,13 +142,18 @@ proc worst_drop {path volts ground} {
   return [list $worst $place]
 }
 
-set cases [list base {} 0.0 {*}$::env(FLOW_IR_CASES)]
+set cases [list base {} {*}$::env(FLOW_IR_CASES)]
 set lines {}
-foreach {case master extra_mw} $cases {
+foreach {case extras} $cases {
+  foreach {master extra_mw} $extras {
+    if {![string is double -strict $extra_mw]} {
+      error "case $case: '$extra_mw' for $master is no power"
+    }
+  }
   dict for {name entry} $power {
     lassign $entry cell watts
-    if {$cell eq $master} {
-      set watts [expr {$watts + $extra_mw * 1e-3}]
+    if {[dict exists $extras $cell]} {
+      set watts [expr {$watts + [dict get $extras $cell] * 1e-3}]
     }
     if {$watts > 0.0} {
       set_pdnsim_inst_power -inst $name -power $watts -corner typ
