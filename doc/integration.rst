@@ -10,7 +10,8 @@ Shendi-VXU integration notes
 ======
 
 Shendi-VXU is the vector integer execution unit of one big core, a hard
-block in ASAP7 that closes at 900 MHz at the SS corner (0.63 V, 100 C).
+block in ASAP7 that closes at 900 MHz at the SS corner (0.63 V, 100 C),
+and at 1 GHz in its faster speed grade (section 10).
 Four identical lanes, one hardened partition placed four times, stand over
 a strip that holds the top logic and the dispatch buffer. These notes are
 for the engineer who places the unit in the chip and feeds its clocks,
@@ -265,17 +266,52 @@ limit.
 ============
 
 The pending list of the sign-off (``signoff/pending``) holds the rows
-listed below as of commit 27188f7.
+listed below as of release 1.2.
 
 ==========================  ====================================  ==========
 row                         figure                                goal
-==========================  ====================================  ==========
-``top-utilization``         19.7% of the strip, placed top        52%
-``vxu:goals:die_area_um2``  61,013 um2, die 156.06 um tall        52,300 um2
-==========================  ====================================  ==========
+===============================  ====================================  ==========
+``top-utilization``              19.7% of the strip, placed top        52%
+``vxu:goals:die_area_um2``       61,013 um2, die 156.06 um tall        52,300 um2
+``vxu-1ghz:goals:die_area_um2``  the same, in the 1 GHz grade          52,300 um2
+===============================  ====================================  ==========
 
 Both follow from the upright dispatch buffer macros, which set the strip at
 38.07 um, after three attempts to turn them failed on their M4 pin row. The
 row ``lane-port-budgets`` of release 1.0 (3 of 272 entries negative) was
 closed at commit 7256b2a, when the top's flow began to time its side of the
 lane ports against the lane budgets.
+
+10 The 1 GHz grade
+==================
+
+The unit is also built as a 1 GHz speed grade from the same frozen RTL, with
+the same outline, pins, supplies, scan and interfaces (Shendi-VXU
+specification, section 16). ``make GRADE=1ghz handoff`` gathers its views
+in ``build/1ghz/handoff`` with the same names and layout as the release's.
+The differences for the chip are listed below.
+
+=================================  ======================  ======================
+item                               900 MHz release         1 GHz grade
+=================================  ======================  ======================
+``clk`` and ``axi_clk``            1,111 and 2,222 ps      1,000 and 2,000 ps
+reset assertion to the             1,111 and 2,222 ps      1,000 and 2,000 ps
+synchronizers, from the pin
+lanes' mean clock arrival, SS      345.9 ps                360.0 ps
+top's own sinks from the mean, SS  -9.1 to +13.0 ps        -12.0 to +11.2 ps
+latest sink, SS                    361.8 ps                383.1 ps
+unit power on the workload         142.6 mW                156.2 mW
+worst static drop, lane and top    0.776% and 1.485%       0.843% and 1.533%
+=================================  ======================  ======================
+
+The constraint files are the same files for both grades. They take the
+period of ``clk`` from the environment variable ``VXU_GRADE``: read them
+with ``VXU_GRADE=1ghz`` for the 1 GHz grade, and with the variable unset or
+``900mhz`` for the release; any other value stops them with an error. The
+outside delays of the unit's ports are the same in both grades, in ps, so
+the front end and the load-store unit keep the same share of a shorter
+cycle. The grade's figures come from the sign-off runs of record "1 GHz
+grade: sign-off" and the clock check of the same layouts; its power and
+drop rest on the macros' locked power at 900 MHz, and with that power
+scaled to 1 GHz the drop was estimated at about 0.87% in the lane and
+1.54% in the top.

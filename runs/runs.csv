@@ -50,3 +50,13 @@ clean_4_lane,2026-12-21,lane,make signoff (clean checkout of 9e64719),61.2,0.0,5
 clean_4_vxu,2026-12-21,vxu,make signoff and hand-off (clean checkout of 9e64719),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF OPEN on the listed die area goal alone; own checks pass but top utilization; hand-off 33 views read back; damaged copy fails in the expected steps
 release_3_lane,2026-12-21,lane,signoff run --release (clean checkout of 9e64719),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; release 1.1
 release_3_vxu,2026-12-21,vxu,signoff run --release (clean checkout of 9e64719),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF FAIL on the listed die area goal alone; release 1.1
+grade_lane_relnet,2026-12-21,lane,placement (release netlist at 1000 ps),54.6,0.0,-4.7,not run,not run,4792.5,55.2,1 GHz grade before any change: the release's lane netlist placed at 1000 ps; EX loop worst
+grade_lane_slvt,2026-12-21,lane,final (1000 ps; SLVT allowed),29.2,0.0,5.4,0,0,5071.0,54.3,repair may swap to SLVT from placement on; 1.6% SLVT; placed +37.1; not kept
+grade_lane_1,2026-12-21,lane,final (1000 ps; release settings),43.8,0.0,6.2,0,0,5086.5,54.5,placed +31.6 (write data into the multiplier's first stage); kept for the grade
+grade_vxu_1,2026-12-21,vxu,final (1000 ps; release settings),15.3,0.0,8.9,0,0,2522.5,19.9,AXI stall counter path worst; flat timing +15.3 setup / +6.2 hold FF; budget table 272 of 272 met
+grade_signoff_1_lane,2026-12-21,lane,signoff run lane-1ghz,52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF FAIL on power and ir (workload name) and record (no row yet)
+grade_signoff_2_lane,2026-12-21,lane,signoff run lane-1ghz --record,52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS; output lost to a later run into the same folder
+grade_signoff_1_vxu,2026-12-21,vxu,signoff run vxu-1ghz --record,13.1,0.0,7.2,0,0,2522.5,19.9,SIGNOFF FAIL on goals (die area not listed for vxu-1ghz); hold at FF under the release's 8.3 ps
+grade_vxu_2,2026-12-21,vxu,final (1000 ps; 13 ps hold margin),11.7,0.0,11.7,0,0,2512.8,19.9,flow figures; sign-off slack check +12.4 setup / +10.2 hold FF
+grade_signoff_3_lane,2026-12-21,lane,signoff run lane-1ghz --record,52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS (28 checks); power 31.30 mW; IR 0.843%
+grade_signoff_2_vxu,2026-12-21,vxu,signoff run vxu-1ghz --record,12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF OPEN on the listed die area goal alone; power 156.24 mW; IR 1.533%; flat +12.3 setup / +6.2 hold FF; budgets 272 of 272 (worst +19.2)
