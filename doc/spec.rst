@@ -1029,9 +1029,11 @@ lane's port budgets (section 12.2) are the same in both grades: they are
 outside delays in the top, not shares of the period, and the per-instance
 budget table of the 1 GHz grade, built by the same flat timing check at
 1,000 ps, has every entry met. The settings of the flow that differ by
-grade stand in ``flow/grades.mk``; at present only the build folder, the
-sign-off configurations, the bench period and the file of the budget table
-differ.
+grade are the build folder, the sign-off configurations, the bench period
+and the file of the budget table, which stand in ``flow/grades.mk``, and
+the hold margin of the top's repair after the clock tree, 10 ps in the
+release and 13 ps in the 1 GHz grade, which stands with that stage's
+settings in ``flow/vxu/backend.tcl``.
 
 The register file macros' power is the locked estimate at 900 MHz (1.4 mW
 for ``fakeregfile_64x64`` and 1.8 mW for ``fakeregfile_128x64``), and the

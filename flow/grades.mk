@@ -9,8 +9,10 @@
 #
 # Both grades build the same frozen RTL with the same scripts, floorplan,
 # macros, pins, power grid and scan. The constraints take the period from
-# VXU_GRADE, which every tool run inherits from here. The settings that
-# differ by grade stand below, once each, by the stage that reads them.
+# VXU_GRADE, which every tool run inherits from here. The settings of the
+# build that differ by grade stand below, once each. A layout setting that
+# differs by grade stands once with its stage's settings, keyed by
+# VXU_GRADE: the top's hold margin after the tree (flow/vxu/backend.tcl).
 
 GRADE  ?= 900mhz
 GRADES := 900mhz 1ghz
@@ -55,8 +57,9 @@ GRADE_MHZ       := 1000
 
 # Synthesis, placement, tree, repair and routing take LVT and RVT, as in
 # the release. A first run that let repair swap cells to SLVT from placement
-# on closed the lane no better than without it (record "1 GHz grade: first
-# placement"), so no path of the grade needs SLVT.
+# on gained 5.5 ps at placement and ended 14.6 ps worse after routing than
+# one without (record "1 GHz grade: first placement"), and no path of the
+# grade misses without SLVT.
 GRADE_FLOW_VTS   = $(SYNTH_VT)
 
 GRADE_BUDGETS   := runs/1ghz/lane_port_budgets
