@@ -297,9 +297,9 @@ item                               900 MHz release         1 GHz grade
 ``clk`` and ``axi_clk``            1,111 and 2,222 ps      1,000 and 2,000 ps
 reset assertion to the             1,111 and 2,222 ps      1,000 and 2,000 ps
 synchronizers, from the pin
-lanes' mean clock arrival, SS      345.9 ps                360.0 ps
-top's own sinks from the mean, SS  -9.1 to +13.0 ps        -12.0 to +11.2 ps
-latest sink, SS                    361.8 ps                383.1 ps
+lanes' mean clock arrival, SS      345.9 ps                358.1 ps
+top's own sinks from the mean, SS  -9.1 to +13.0 ps        -10.1 to +13.1 ps
+latest sink, SS                    361.8 ps                380.6 ps
 unit power on the workload         142.6 mW                156.2 mW
 worst static drop, lane and top    0.776% and 1.485%       0.843% and 1.533%
 =================================  ======================  ======================
@@ -311,7 +311,7 @@ with ``VXU_GRADE=1ghz`` for the 1 GHz grade, and with the variable unset or
 outside delays of the unit's ports are the same in both grades, in ps, so
 the front end and the load-store unit keep the same share of a shorter
 cycle. The grade's figures come from the sign-off runs of record "1 GHz
-grade: sign-off" and the clock check of the same layouts; its power and
+grade: sign-off" and the clock check of the clean build of release 1.2; its power and
 drop rest on the macros' locked power at 900 MHz, and with that power
 scaled to 1 GHz the drop was estimated at about 0.87% in the lane and
 1.54% in the top.

@@ -103,25 +103,34 @@ through the counter's 32-bit increment, +12.4 ps.
 4 Flat timing and the lane port budgets
 =======================================
 
-``make GRADE=1ghz own-checks`` on the sign-off layouts (the flat timing
-check took the sign-off runs' netlists and parasitics): setup at SS
-+12.3 ps in the functional mode, hold +15.2 ps at SS and +6.2 ps at FF in
-both modes (a scan shift path in the select of each lane), the release's
-+5.5 ps at FF kept. All 31,600 clock pins are timed in both modes, no
-endpoint is unconstrained, four AXI4-Lite byte-offset inputs are unread.
-The per-instance lane port budget table at 1,000 ps, four instances, both
-modes, setup and hold, has 272 entries and none is negative; the worst is
-the hold of ``done_valid`` in ``u_lane1``, +19.2 ps
-(``runs/1ghz/lane_port_budgets.rst``). The budgets were not changed.
+``make GRADE=1ghz own-checks`` in the clean build of release 1.2 (run
+clean_5_1ghz, the same layouts as grade_signoff_3_lane and
+grade_signoff_2_vxu; the flat timing check took both sign-off runs'
+netlists and parasitics): setup at SS +12.3 ps in the functional mode,
+hold +15.1 ps at SS and +6.1 ps at FF in both modes (a scan shift path in
+the select of each lane), the release's +5.5 ps at FF kept. All 31,600
+clock pins are timed in both modes, no endpoint is unconstrained, four
+AXI4-Lite byte-offset inputs are unread. The per-instance lane port budget
+table at 1,000 ps, four instances, both modes, setup and hold, has 272
+entries and none is negative; the worst is the hold of ``crd_load`` in
+``u_lane0``, +18.3 ps (``runs/1ghz/lane_port_budgets.rst``). The budgets
+were not changed.
 
-The clock check at SS: trunk to the lane pins 153.4 to 166.9 ps (limit
-250), each lane's latest sink 215.3 to 216.3 ps from its pin (limit 320)
-and its skew 30.9 ps (limit 80), the top's own sinks -12.0 to +11.2 ps
-from the lanes' mean of 360.0 ps (limit 20), latest sink 383.1 ps (limit
-590), skew across the hierarchy 45.2 ps (limit 100). The other own checks
-(scan shift, four-state, SLVT share, IR split, mask path on the netlists
-with the bench at 1,000 ps) pass, and the top's utilization (19.9%) is the
-listed miss.
+The table first committed (commit 9facd9f) was written on the working
+tree after the lane's final stage had been run again, which left the
+lane's DEF newer than its sign-off run, so the check took the lane's
+wires from the flow's extraction (setup +12.3 ps, hold +6.2 ps at FF,
+worst entry +19.2 ps). The clean build's table replaces it.
+
+The clock check of the clean build at SS: trunk to the lane pins 153.3 to
+166.7 ps (limit 250), each lane's latest sink 213.0 to 213.9 ps from its
+pin (limit 320) and its skew 30.7 ps (limit 80), the top's own sinks
+-10.1 to +13.1 ps from the lanes' mean of 358.1 ps (limit 20), latest sink
+380.6 ps (limit 590), skew across the hierarchy 45.0 ps (limit 100); the
+lane alone, from its pin, 224.4 ps latest and 30.7 ps of skew. The other
+own checks (scan shift, four-state, SLVT share, IR split, mask path on the
+netlists with the bench at 1,000 ps) pass, and the top's utilization
+(19.9%) is the listed miss.
 
 5 IR drop with the macros at 1 GHz
 ==================================
@@ -159,8 +168,8 @@ an estimate, and sign-off was not run with it.
 - The top's setup slack at 1 GHz is +12.4 ps, against +79.1 ps in the
   release; the stall counter path sets it, and the counter's other high
   bits follow at +14.5 and +15.8 ps.
-- The trunk to ``u_lane2/clk`` is 166.9 ps at SS, 1.9 ps over the 165 ps of
+- The trunk to ``u_lane2/clk`` is 166.7 ps at SS, 1.7 ps over the 165 ps of
   source latency that the lane constraints assume. The lane's own sign-off
-  therefore places its registers 1.9 ps early in that instance; flat
+  therefore places its registers 1.7 ps early in that instance; flat
   timing, which times the real trunk, passes.
 - Every path through a register file macro rests on its typical-only view.

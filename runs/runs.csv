@@ -59,4 +59,4 @@ grade_signoff_2_lane,2026-12-21,lane,signoff run lane-1ghz --record,52.2,0.0,6.1
 grade_signoff_1_vxu,2026-12-21,vxu,signoff run vxu-1ghz --record,13.1,0.0,7.2,0,0,2522.5,19.9,SIGNOFF FAIL on goals (die area not listed for vxu-1ghz); hold at FF under the release's 8.3 ps
 grade_vxu_2,2026-12-21,vxu,final (1000 ps; 13 ps hold margin),11.7,0.0,11.7,0,0,2512.8,19.9,flow figures; sign-off slack check +12.4 setup / +10.2 hold FF
 grade_signoff_3_lane,2026-12-21,lane,signoff run lane-1ghz --record,52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS (28 checks); power 31.30 mW; IR 0.843%
-grade_signoff_2_vxu,2026-12-21,vxu,signoff run vxu-1ghz --record,12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF OPEN on the listed die area goal alone; power 156.24 mW; IR 1.533%; flat +12.3 setup / +6.2 hold FF; budgets 272 of 272 (worst +19.2)
+grade_signoff_2_vxu,2026-12-21,vxu,signoff run vxu-1ghz --record,12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF OPEN on the listed die area goal alone; power 156.24 mW; IR 1.533%; flat +12.3 setup / +6.1 hold FF and budgets 272 of 272 (worst +18.3) in clean_5_1ghz
