@@ -268,8 +268,8 @@ limit.
 The pending list of the sign-off (``signoff/pending``) holds the rows
 listed below as of release 1.2.
 
-==========================  ====================================  ==========
-row                         figure                                goal
+===============================  ====================================  ==========
+row                              figure                                goal
 ===============================  ====================================  ==========
 ``top-utilization``              19.7% of the strip, placed top        52%
 ``vxu:goals:die_area_um2``       61,013 um2, die 156.06 um tall        52,300 um2

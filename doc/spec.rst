@@ -1001,13 +1001,13 @@ grade's period and taken through the same floorplan, outline, macro
 placement, pin order, power grid, scan architecture and scripts, and each
 netlist is proved equal to the RTL.
 
-==============  =========  ==========  ==========  ==========================  ==========================
-grade           ``clk``    ``axi_clk`` shift       build                       sign-off configurations
-==============  =========  ==========  ==========  ==========================  ==========================
-900 MHz         1,111 ps   2,222 ps    10 ns       ``make`` (``build/``)       ``lane``, ``vxu``
-1 GHz           1,000 ps   2,000 ps    10 ns       ``make GRADE=1ghz``         ``lane-1ghz``, ``vxu-1ghz``
-                                                   (``build/1ghz/``)
-==============  =========  ==========  ==========  ==========================  ==========================
+==============  =========  ===========  =======  ==========================  ==========================
+grade           ``clk``    ``axi_clk``  shift    build                       sign-off configurations
+==============  =========  ===========  =======  ==========================  ==========================
+900 MHz         1,111 ps   2,222 ps     10 ns    ``make`` (``build/``)       ``lane``, ``vxu``
+1 GHz           1,000 ps   2,000 ps     10 ns    ``make GRADE=1ghz``         ``lane-1ghz``, ``vxu-1ghz``
+                                                 (``build/1ghz/``)
+==============  =========  ===========  =======  ==========================  ==========================
 
 Every other figure of this specification holds in both grades, in absolute
 terms: the uncertainty of 33 ps for setup and 8 ps for hold; the outside

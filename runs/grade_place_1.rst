@@ -24,9 +24,9 @@ flat timing check on the flow's extraction.
 2 Runs
 ======
 
-==================  =====================================================  ========  ========  =====
+==================  ======================================================  ========  ========  =====
 run                 what                                                    placed    final     SLVT
-==================  =====================================================  ========  ========  =====
+==================  ======================================================  ========  ========  =====
 grade_lane_relnet   the release's lane netlist (synthesized for 1,111 ps)   +54.6     not run   0%
                     placed at 1,000 ps
 grade_lane_slvt     lane synthesized for 1,000 ps; repair may swap to SLVT  +37.1     +29.2     1.6%
@@ -35,7 +35,7 @@ grade_lane_1        lane synthesized for 1,000 ps; release settings         +31.
                     (LVT and RVT only)
 grade_vxu_1         top synthesized for 1,000 ps against grade_lane_1's     +11.9     +15.3     0%
                     views; release settings
-==================  =====================================================  ========  ========  =====
+==================  ======================================================  ========  ========  =====
 
 Hold at FF at the final stage: grade_lane_slvt +5.4 ps, grade_lane_1
 +6.2 ps, grade_vxu_1 +8.9 ps (the release's flow read +5.3 and +9.6 ps).
