@@ -60,3 +60,11 @@ grade_signoff_1_vxu,2026-12-21,vxu,signoff run vxu-1ghz --record,13.1,0.0,7.2,0,
 grade_vxu_2,2026-12-21,vxu,final (1000 ps; 13 ps hold margin),11.7,0.0,11.7,0,0,2512.8,19.9,flow figures; sign-off slack check +12.4 setup / +10.2 hold FF
 grade_signoff_3_lane,2026-12-21,lane,signoff run lane-1ghz --record,52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS (28 checks); power 31.30 mW; IR 0.843%
 grade_signoff_2_vxu,2026-12-21,vxu,signoff run vxu-1ghz --record,12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF OPEN on the listed die area goal alone; power 156.24 mW; IR 1.533%; flat +12.3 setup / +6.1 hold FF and budgets 272 of 272 (worst +18.3) in clean_5_1ghz
+clean_5_lane,2026-12-21,lane,make signoff (clean checkout of 9facd9f),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; final DEF identical to release 1.1
+clean_5_vxu,2026-12-21,vxu,make signoff and hand-off (clean checkout of 9facd9f),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF OPEN on the listed die area goal alone; final DEF identical to release 1.1; own checks pass but top utilization; hand-off 33 views read back; damaged copy fails in the expected steps
+clean_5_1ghz_lane,2026-12-21,lane,make GRADE=1ghz signoff (clean checkout of 9facd9f),52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS (29 checks); final DEF identical to grade_signoff_3_lane's layout
+clean_5_1ghz_vxu,2026-12-21,vxu,make GRADE=1ghz signoff and hand-off (clean checkout of 9facd9f),12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF OPEN on the listed die area goal alone; own checks pass but top utilization; flat +12.3 setup / +15.1 and +6.1 hold; budgets 272 of 272 (worst +18.3); hand-off 33 views read back; damaged copy fails in the expected steps
+release_4_lane,2026-12-21,lane,signoff run --release (clean checkout of 9facd9f),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; release 1.2
+release_4_vxu,2026-12-21,vxu,signoff run --release (clean checkout of 9facd9f),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF FAIL on the listed die area goal alone; release 1.2
+release_4_1ghz_lane,2026-12-21,lane,signoff run --release lane-1ghz (clean checkout of 9facd9f),52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS; release 1.2
+release_4_1ghz_vxu,2026-12-21,vxu,signoff run --release vxu-1ghz (clean checkout of 9facd9f),12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF FAIL on the listed die area goal alone; release 1.2
