@@ -68,3 +68,7 @@ release_4_lane,2026-12-21,lane,signoff run --release (clean checkout of 9facd9f)
 release_4_vxu,2026-12-21,vxu,signoff run --release (clean checkout of 9facd9f),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF FAIL on the listed die area goal alone; release 1.2
 release_4_1ghz_lane,2026-12-21,lane,signoff run --release lane-1ghz (clean checkout of 9facd9f),52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS; release 1.2
 release_4_1ghz_vxu,2026-12-21,vxu,signoff run --release vxu-1ghz (clean checkout of 9facd9f),12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF FAIL on the listed die area goal alone; release 1.2
+clean_6_lane,2026-12-21,lane,make signoff (checkout of 422a9b8 on a replaced machine; empty build folder),61.2,0.0,5.5,0,0,5037.8,54.0,SIGNOFF PASS; record check passed (figures equal release 1.1's)
+clean_6_vxu,2026-12-21,vxu,make signoff and hand-off (checkout of 422a9b8 on a replaced machine; empty build folder),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF OPEN on the listed die area goal alone; record check passed; own checks pass but top utilization; hand-off read back; damaged copy fails in the expected steps
+clean_6_1ghz_lane,2026-12-21,lane,make GRADE=1ghz signoff (checkout of 422a9b8 on a replaced machine),52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS; record check passed
+clean_6_1ghz_vxu,2026-12-21,vxu,make GRADE=1ghz signoff and hand-off (checkout of 422a9b8 on a replaced machine),12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF OPEN on the listed die area goal alone; record check passed; own checks pass but top utilization; hand-off read back; damaged copy fails in the expected steps
