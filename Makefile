@@ -238,11 +238,15 @@ VXU_FINAL  := $(BUILD)/vxu/final/vxu.def $(BUILD)/vxu/final/vxu.gds
 signoff: signoff-lane signoff-vxu
 	$(MAKE) own-checks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs, after a
+# change to the design.
+SIGNOFF_FLAGS ?=
+
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
-	signoff run $(LANE_CONFIG) --out $(BUILD)/signoff/lane -j $(SIGNOFF_JOBS)
+	signoff run $(LANE_CONFIG) --out $(BUILD)/signoff/lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-vxu: signoff-lane $(VXU_NETLIST) $(VXU_FINAL) views-lane
-	signoff run $(VXU_CONFIG) --out $(BUILD)/signoff/vxu -j $(SIGNOFF_JOBS)
+	signoff run $(VXU_CONFIG) --out $(BUILD)/signoff/vxu -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -174,7 +174,10 @@ check-slvt-demo:
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-.PHONY: check-clock check-clock-lane check-clock-vxu check-clock-demo
+.PHONY: check-clock check-clock-lane check-clock-vxu check-clock-demo check-clock-trunk-demo
+
+# The lane constraints whose source latency each lane's trunk is held to
+CHECK_LANE_SDC ?= constraints/lane_func.sdc
 
 check-clock: check-clock-lane check-clock-vxu
 
@@ -194,6 +197,7 @@ endef
 define clock_run
 	@for corner in slow typ fast; do \
 	  env $(CHECK_ENV) CHECK_LEVEL=$(1) CHECK_CORNER=$$corner CHECK_LANE_DATA=$(2)/data/lane \
+	    CHECK_LANE_SDC=$(CHECK_LANE_SDC) \
 	    CHECK_TOP_DATA=$(2)/data/vxu CHECK_SDC=$(3) CHECK_REPORT=$(2)/clock_$$corner.rpt \
 	    $(PNR) checks/clock_tree.tcl > $(2)/clock_$$corner.log 2>&1 \
 	    || { tail -30 $(2)/clock_$$corner.log; exit 1; }; \
@@ -225,6 +229,25 @@ check-clock-demo:
 	fi
 	@grep 'CLOCK FAIL' $(CHECKS)/clock-demo/make.log
 	@echo "the clock check failed the lane without a tree, as it must"
+
+# Lane constraints that assume 20 ps less source latency than they state put
+# every lane's trunk over it, and the top's clock check must fail on it.
+check-clock-trunk-demo:
+	$(call require,$(CHECK_VXU_TREE_DEF))
+	@mkdir -p $(CHECKS)/clock-trunk-demo
+	awk '/^set_clock_latency -source/ { $$3 = $$3 - 20 } { print }' constraints/lane_func.sdc \
+	  > $(CHECKS)/clock-trunk-demo/lane_func.sdc
+	@grep -q '^set_clock_latency -source 145 ' $(CHECKS)/clock-trunk-demo/lane_func.sdc \
+	  || { echo "the damaged lane constraints do not state 145 ps"; exit 1; }
+	@if $(MAKE) --no-print-directory check-clock-vxu CHECKS=$(CHECKS)/clock-trunk-demo \
+	    CHECK_LANE_SDC=$(CHECKS)/clock-trunk-demo/lane_func.sdc \
+	    > $(CHECKS)/clock-trunk-demo/make.log 2>&1; then \
+	  echo "the clock check passed lane trunks over the lane set's latency"; exit 1; \
+	fi
+	@grep 'CLOCK FAIL' $(CHECKS)/clock-trunk-demo/make.log
+	@grep -q "trunk, lane set's latency" $(CHECKS)/clock-trunk-demo/make.log \
+	  || { echo "the clock check failed, but not on the lane trunks"; exit 1; }
+	@echo "the clock check failed the lane trunks over 145 ps, as it must"
 
 # ----------------------------------------------------------------------------
 # Flat timing

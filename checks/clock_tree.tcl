@@ -20,6 +20,21 @@ set unit_latency_max   590.0
 set unit_skew_max      100.0
 set judged [expr {$corner eq "slow"}]
 
+# Each lane's trunk is also held to the source latency that the lane's
+# constraint set assumes for it (set_clock_latency -source in the lane
+# constraints that CHECK_LANE_SDC names), since that one set describes the
+# lane in each of its four places.
+set lane_source_latency ""
+if {$level eq "vxu"} {
+  set handle [open $::env(CHECK_LANE_SDC)]
+  set lane_sdc [read $handle]
+  close $handle
+  if {![regexp -line {^set_clock_latency -source ([\d.]+) \[get_clocks clk\]$} $lane_sdc \
+          -> lane_source_latency]} {
+    error "clock: no source latency of clk in $::env(CHECK_LANE_SDC)"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock sinks
 # ----------------------------------------------------------------------------
@@ -127,6 +142,7 @@ if {$level eq "vxu"} {
     set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
     lappend means $mean
     judge "$lane trunk to clk pin" $pin_arrival $trunk_max
+    judge "$lane trunk, lane set's latency" $pin_arrival $lane_source_latency
     judge "$lane latest from its pin" [expr {[tcl::mathfunc::max {*}$values] - $pin_arrival}] $lane_latency_max
     judge "$lane skew" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $lane_skew_max
     lappend summary [format "%-36s %9.1f ps" "$lane mean arrival" $mean]

@@ -10,7 +10,8 @@ LANE_OUT     := $(BUILD)/lane
 VXU_OUT      := $(BUILD)/vxu
 FLOW_COMMON  := $(addprefix flow/common/,checks.tcl reports.tcl scan_stitch.tcl scan_swap.tcl \
                   setup.tcl tap.tcl)
-ROUTE_COMMON := $(addprefix flow/common/,clock_sinks.tcl corners.tcl stage_report.tcl) tools/flow_hook.tcl
+ROUTE_COMMON := $(addprefix flow/common/,clock_sinks.tcl corners.tcl register_vt.tcl stage_report.tcl) \
+                tools/flow_hook.tcl
 SDC_SOURCED  := /opt/signoff/sdc.tcl
 KLAYOUT      ?= klayout
 
@@ -99,13 +100,21 @@ $(LANE_OUT)/views/vxu_lane_%.lib: $(LANE_VIEW_INPUTS)
 # the mean clock arrival inside the lane, which the views step writes for
 # each corner, from the tree on. Sign-off, flat timing and the hand-off read
 # the lane's own views.
-LANE_BUDGET_INPUTS := flow/lane/budget_view.py constraints/lane_func.sdc constraints/vxu_func.sdc
+LANE_BUDGET_INPUTS := flow/lane/budget_view.py constraints/lane_func.sdc constraints/vxu_func.sdc \
+                      flow/vxu/backend.tcl
+
+# Each lane input pin of the budget views also takes the top's slew limit on
+# the wires into the lanes (flow/vxu/backend.tcl, where its reason stands).
+LANE_INPUT_SLEW := $(shell awk '$$1 == "set" && $$2 == "lane_input_slew_max" { print $$3 }' flow/vxu/backend.tcl)
+ifeq ($(LANE_INPUT_SLEW),)
+  $(error flow/vxu/backend.tcl sets no lane_input_slew_max)
+endif
 
 define budget_view
 	@mkdir -p $(dir $(3))
 	$(PYTHON) flow/lane/budget_view.py --view $(1) --clock $(basename $(1)).clock \
 	  --lane-sdc constraints/lane_func.sdc --top-sdc constraints/vxu_func.sdc \
-	  --clocks $(2) --out $(3)
+	  --clocks $(2) --input-slew $(LANE_INPUT_SLEW) --out $(3)
 endef
 
 $(LANE_OUT)/views/budget/vxu_lane_%.lib: $(LANE_OUT)/views/vxu_lane_%.lib $(LANE_BUDGET_INPUTS)
@@ -215,6 +224,9 @@ $(eval $(call route_level,vxu,VXU))
 cts_vxu_INPUTS := $(LANE_BUDGET_LIBS)
 $(STAMPS)/cts-vxu.sha: $(LANE_BUDGET_LIBS)
 
+# The top's ECO holds each lane pin's trunk to the lane constraints' latency.
+eco_vxu_INPUTS := constraints/lane_func.sdc
+
 # The detailed route also writes the extracted wires.
 $(LANE_OUT)/routed.spef: $(LANE_OUT)/routed.odb
 $(VXU_OUT)/routed.spef: $(VXU_OUT)/routed.odb
@@ -317,6 +329,59 @@ ir-estimate-vxu: $(VXU_OUT)/final/vxu.odb
 	  FLOW_IR_POWER=$(abspath $(BUILD)/signoff/vxu/power/instances.tsv) \
 	  FLOW_IR_CASES="$(IR_CASES_vxu)" FLOW_IR_OUT=$(abspath $(VXU_OUT)/ir_estimate),ir_estimate)
 	@cat $(VXU_OUT)/ir_estimate/ir_estimate.txt
+
+# ----------------------------------------------------------------------------
+# Power of a stage
+# ----------------------------------------------------------------------------
+# The flow's own power of one stage of a level on the workload's activity,
+# at the typical corner (flow/common/power.tcl): the placement estimate of
+# the wires up to the detailed route, the extracted wires from there on.
+# The activity is the one that the sign-off run of the level's final
+# netlist recorded, by pin name; pins of cells that a later run adds take
+# the activity that the timer propagates. POWER_STAGE names the stage's
+# database (placed, cts, repaired, groute, routed, eco or final).
+POWER_STAGE ?= final
+
+power_db_lane  = $(if $(filter final,$(1)),$(LANE_OUT)/final/vxu_lane.odb,$(LANE_OUT)/$(1).odb)
+power_db_vxu   = $(if $(filter final,$(1)),$(VXU_OUT)/final/vxu.odb,$(VXU_OUT)/$(1).odb)
+power_spef     = $(if $(filter routed eco final,$(1)),$(abspath $(2)/routed.spef),)
+power_tree     = $(if $(filter placed,$(1)),0,1)
+POWER_ACTIVITY_lane = $(BUILD)/signoff/lane/activity/activity.tcl
+POWER_ACTIVITY_vxu  = $(BUILD)/signoff/vxu/activity/activity.tcl
+
+# The breakdown of a stage's power by group, unit, cell role, net and clock
+# gate (flow/common/power_breakdown.py), from the tables that power-LEVEL
+# wrote, in build/LEVEL/power/STAGE/breakdown.rst
+.PHONY: power-lane power-vxu power-breakdown power-breakdown-lane power-breakdown-vxu
+power-breakdown: power-breakdown-lane power-breakdown-vxu
+
+power-breakdown-%:
+	$(call require,$($*_POWER_DIR)/instances.tsv)
+	$(PYTHON) flow/common/power_breakdown.py --power $($*_POWER_DIR) \
+	  --activity $(POWER_ACTIVITY_$*) --level $* > $($*_POWER_DIR)/breakdown.rst
+	@head -12 $($*_POWER_DIR)/breakdown.rst
+
+lane_POWER_DIR = $(LANE_OUT)/power/$(POWER_STAGE)
+vxu_POWER_DIR  = $(VXU_OUT)/power/$(POWER_STAGE)
+
+power-lane:
+	$(call require,$(POWER_ACTIVITY_lane))
+	$(call flow_run,flow/common/power.tcl,$(LANE_OUT),$(LANE_ENV) FLOW_LEVEL=lane \
+	  FLOW_POWER_DB=$(abspath $(call power_db_lane,$(POWER_STAGE))) \
+	  FLOW_POWER_SPEF=$(call power_spef,$(POWER_STAGE),$(LANE_OUT)) \
+	  FLOW_POWER_TREE=$(call power_tree,$(POWER_STAGE)) \
+	  FLOW_POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY_lane)) \
+	  FLOW_POWER_OUT=$(abspath $(LANE_OUT)/power/$(POWER_STAGE)),power_$(POWER_STAGE))
+
+power-vxu:
+	$(call require,$(POWER_ACTIVITY_vxu))
+	$(call flow_run,flow/common/power.tcl,$(VXU_OUT),$(VXU_ENV) FLOW_LEVEL=vxu \
+	  FLOW_BLOCK_LIBS=$(abspath $(LANE_OUT)/views/vxu_lane_slow.lib) \
+	  FLOW_POWER_DB=$(abspath $(call power_db_vxu,$(POWER_STAGE))) \
+	  FLOW_POWER_SPEF=$(call power_spef,$(POWER_STAGE),$(VXU_OUT)) \
+	  FLOW_POWER_TREE=$(call power_tree,$(POWER_STAGE)) \
+	  FLOW_POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY_vxu)) \
+	  FLOW_POWER_OUT=$(abspath $(VXU_OUT)/power/$(POWER_STAGE)),power_$(POWER_STAGE))
 
 # ----------------------------------------------------------------------------
 # Routing trials

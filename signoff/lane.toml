@@ -29,3 +29,13 @@ vars = { VXU_GRADE = "900mhz" }
 # The workload run of the bench
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Power goal of release 1.3
+# ----------------------------------------------------------------------------
+# A tenth off the power that the layout owns, on the workload at 900 MHz:
+# at most 8.78 mW of non-macro power in a lane. Release 1.2 drew 28.53 mW,
+# 18.77 mW of it in the register file macros.
+[[goal]]
+figure = "power_mw"
+max = 27.55

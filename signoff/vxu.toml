@@ -38,3 +38,13 @@ vars = { VXU_GRADE = "900mhz" }
 # The workload run of the bench
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Power goal of release 1.3
+# ----------------------------------------------------------------------------
+# A tenth off the power that the layout owns, on the workload at 900 MHz:
+# at most 7.58 mW of the top's own non-macro power. Release 1.2 drew 142.55
+# mW, 134.13 mW of it in the four lanes and the dispatch buffer macros.
+[[goal]]
+figure = "power_mw"
+max = 137.8

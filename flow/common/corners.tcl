@@ -66,3 +66,20 @@ read_sdc $::env(FLOW_SDC)
 if {[info exists data_slew_max]} {
   set_max_transition $data_slew_max [current_design]
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold repair to a margin. Where the settings name delay cells, the repair
+# may also take those, which the cell bar above keeps from every other
+# repair.
+proc hold_repair {margin} {
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use $::hold_delay_cells
+  }
+}

@@ -60,6 +60,22 @@ proc mid_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
+# Latest arrival at a pin, counted from the clock port
+proc late_arrival {pin} {
+  expr {[get_property $pin arrival_max_rise] - [get_property [get_ports clk] arrival_max_rise]}
+}
+
+# Each partition clock pin's trunk must stay within the source latency that
+# the partition's own constraints assume for it, one set for all its places.
+if {[info exists partition_constraints]} {
+  set handle [open $partition_constraints]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_clock_latency -source ([\d.]+) \[get_clocks clk\]$} $text -> trunk_max]} {
+    error "eco: no source latency of clk in $partition_constraints"
+  }
+}
+
 # Own sinks and the partitions' mean, as the stage summaries count them
 proc centring {leaves own_sinks} {
   set slew [get_property [get_pins [lindex $leaves 0 0]/clk] slew_max]
@@ -108,21 +124,25 @@ if {[llength $leaves] > 0} {
     }
     lassign [centring $leaves $own_sinks] low high spread
     set extent [expr {max(abs($low), abs($high))}]
-    if {$spread <= $partition_pin_spread_max && $extent < $best_extent - 0.05} {
+    set trunk [tcl::mathfunc::max {*}[lmap leaf $leaves {late_arrival [get_pins [lindex $leaf 0]/clk]}]]
+    if {$spread <= $partition_pin_spread_max && $trunk <= $trunk_max
+        && $extent < $best_extent - 0.05} {
       set best_extent $extent
-      set best [list $combination $low $high $spread]
+      set best [list $combination $low $high $spread $trunk]
     }
   }
   if {$best eq ""} {
-    error "eco: no combination keeps the partition pins within $partition_pin_spread_max ps"
+    error "eco: no combination keeps the partition pins within $partition_pin_spread_max ps\
+           and their trunks within $trunk_max ps"
   }
-  lassign $best combination low high spread
+  lassign $best combination low high spread trunk
   foreach leaf $leaves master $combination {
     replace_cell [lindex $leaf 1] $master
     lappend eco_lines [format "%-30s %s" "leaf of [lindex $leaf 0]" "[lindex $leaf 2] to $master"]
   }
   lappend eco_lines [format "%-30s %+7.1f to %+7.1f ps" "own sinks from mean, after" $low $high]
   lappend eco_lines [format "%-30s %7.1f ps" "partition pin spread, after" $spread]
+  lappend eco_lines [format "%-30s %7.1f ps (at most %.1f)" "latest partition trunk, after" $trunk $trunk_max]
 }
 
 # ----------------------------------------------------------------------------
@@ -192,6 +212,76 @@ if {[info exists eco_setup_margin]} {
   lappend eco_lines [format "%-30s %7d" "cells swapped to LVT" $swaps]
   lappend eco_lines [format "%-30s %7d" "swaps taken back for hold" $refused]
   lappend eco_lines [format "%-30s %7.1f ps" "setup WNS, after swaps" $setup_after]
+}
+
+# ----------------------------------------------------------------------------
+# Hold on the routed wires
+# ----------------------------------------------------------------------------
+
+# The extracted wires read a few short paths, mostly from input ports, some
+# picoseconds under the hold margin that the repair on global routes left.
+# On every path that ends under the margin, worst first, each data cell of
+# the lower threshold is swapped for its higher-threshold twin, which is
+# slower and changes no wire. A swap is kept only if the setup slack through
+# the cell stays at or above the setup margin of the swaps above, or of the
+# repair where there are none. Registers, clock gates and macros are left as
+# they are.
+if {[info exists eco_hold_swaps] && $eco_hold_swaps} {
+  set_propagated_clock [all_clocks]
+  set setup_guard [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin_tree}]
+  set hold_before [sta::worst_slack -min]
+  lappend eco_lines [format "%-30s %7.1f ps" "hold WNS, before swaps" $hold_before]
+  set swaps 0
+  set refused 0
+  set tried {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                 -slack_max $hold_margin_tree -sort_by_slack]
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+          continue
+        }
+        set inst   [get_cells -of_objects $pin]
+        set name   [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[dict exists $tried $name] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]
+            || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} {
+          continue
+        }
+        dict set tried $name 1
+        set twin ${base}_ASAP7_75t_R
+        if {[get_lib_cells -quiet */$twin] eq ""} {
+          continue
+        }
+        replace_cell $name $twin
+        set setup 1e9
+        foreach edge {rise fall} {
+          set slack [get_property $pin slack_max_$edge]
+          if {[string is double -strict $slack] && abs($slack) < 1e9} {
+            set setup [expr {min($setup, $slack)}]
+          }
+        }
+        if {$setup < $setup_guard} {
+          replace_cell $name $master
+          incr refused
+          continue
+        }
+        incr swaps
+        incr changed
+        lappend eco_lines [format "%-30s %s to %s (setup %.1f ps)" "swap $name" $master $twin $setup]
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set hold_after [sta::worst_slack -min]
+  lappend eco_lines [format "%-30s %7d" "cells swapped to RVT" $swaps]
+  lappend eco_lines [format "%-30s %7d" "swaps taken back for setup" $refused]
+  lappend eco_lines [format "%-30s %7.1f ps" "hold WNS, after swaps" $hold_after]
 }
 
 # ----------------------------------------------------------------------------

@@ -79,7 +79,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin_tree -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin_tree
+hold_repair $hold_margin_tree
 
 detailed_placement
 check_placement -verbose

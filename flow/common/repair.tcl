@@ -54,8 +54,19 @@ while {[llength $nets] > 0} {
 }
 set_dont_touch $scan_tree
 puts "scan enable tree: [llength $scan_tree] buffers and inverters kept"
+
 repair_timing -setup -setup_margin $setup_margin_tree -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin_tree
+hold_repair $hold_margin_tree
+
+# Register threshold voltage
+# Flops with the slack for it take RVT, timed on the tree as built and after
+# the hold repair, whose cells take setup slack on paths between the lanes
+# and their port blocks (flow/common/register_vt.tcl). Setup and hold are
+# then repaired again around them.
+source $::env(FLOW_DIR)/common/register_vt.tcl
+register_vt_swap $register_vt_slack
+repair_timing -setup -setup_margin $setup_margin_tree -skip_buffer_removal
+hold_repair $hold_margin_tree
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -3,6 +3,24 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Register threshold voltage
+# ----------------------------------------------------------------------------
+
+# Setup slack at SS on the tree that a flop needs to take RVT in the repair
+# after it (flow/common/register_vt.tcl). With every flop of the repaired
+# lane swapped, the worst path lost 41.5 ps (46.6 to 5.1 ps), the RVT flop's
+# longer clock-to-output and setup time at both ends of it; the bound keeps
+# 3.5 ps beyond that (record "Power recovery").
+set register_vt_slack      45
+
+# The flops on paths to and from the lanes keep LVT. Those paths run in the
+# windows of the lane port budgets, and global routing took up to 28 ps more
+# from them than the placement estimate at the swap had shown: with these
+# flops of RVT, the port block's std_credit into lane 0 went from +17.1 ps
+# after the repair to -11.4 ps on global routes (record "Power recovery").
+set register_vt_keep_partition_flops 1
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -19,19 +37,34 @@
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew         20
+
 set partition_clock_offset 10
 
+# The tree aims at the libraries' slew of 37.5 ps at the register clock
+# pins, as in the lane (flow/lane/backend.tcl).
+
 # ----------------------------------------------------------------------------
-# Data slew
+# Slew into the lanes
 # ----------------------------------------------------------------------------
 
 # The top's repair sees each lane input through the lane's view, which since
 # the rebudget leaves most of the period inside the lane, so nothing holds
-# the wires into the lanes to the lane's port budgets. A slew limit on every
-# net of the top keeps their drivers strong. Without it a micro-op bit into
-# lane 0 was driven by an SDFHx1 and an INVx1 at 190 and 120 ps of slew, and
-# took 274 ps of its 270 ps budget.
-set data_slew_max          80
+# the wires into the lanes to the lane's port budgets. Without a limit a
+# micro-op bit into lane 0 was driven by an SDFHx1 and an INVx1 at 190 and
+# 120 ps of slew, and took 274 ps of its 270 ps budget. Every input pin of
+# the lane's budget views therefore carries this slew limit (flow.mk passes
+# it to flow/lane/budget_view.py), which the top's repair holds the wires
+# into the lanes to. Set on every net of the top, as up to release 1.2, the
+# limit cost 2,176 buffers and 0.74 mW, most of them on nets that reach no
+# lane (record "Power breakdown").
+set lane_input_slew_max    80
+
+# Every other net of the top is held to a looser slew limit, the 118 ps
+# that the repair on global routes asks of nets running into or over the
+# lanes. Without one, that repair once found 2,320 such nets with slower
+# edges, added 3,739 buffers and overflowed the strip (record "Power
+# recovery").
+set data_slew_max          118
 
 # ----------------------------------------------------------------------------
 # Clock centring on the routed top
@@ -43,11 +76,25 @@ set data_slew_max          80
 set partition_centring_flavours {L R}
 set partition_pin_spread_max   15
 
+# A choice must also keep every lane pin's trunk within the source latency
+# that the lane constraints assume for it (165 ps at SS), since one lane set
+# describes all four places. In the 1 GHz grade of release 1.2 the choice
+# put u_lane2/clk at 166.7 ps.
+set partition_constraints      [file normalize $::env(FLOW_DIR)/../constraints/lane_func.sdc]
+
 # Setup on the routed top
 # Slack that the threshold swaps on the routed top restore on every path,
 # which leaves room for the difference between the router's extraction and
 # sign-off's.
 set eco_setup_margin           5
+
+# Hold on the routed top
+# Hold paths that the extracted wires read under the repair's hold margin
+# get slower threshold twins of their data cells where setup allows. With
+# registers of RVT and hold repaired on global routes, the routed top read
+# a scan input of the dispatch buffer at +4.2 ps at FF against its 10 ps
+# (record "Power recovery").
+set eco_hold_swaps             1
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
@@ -61,6 +108,13 @@ set setup_margin_tree      10
 # (scan shift paths of the mask unit), under the release's 8.3 ps, so the
 # grade keeps 13 ps (record "1 GHz grade: sign-off").
 set hold_margin_tree       [dict get {900mhz 10 1ghz 13} $::env(VXU_GRADE)]
+
+# The top's hold repair keeps to the cells of its other repairs. With the
+# kit's delay cells, as in the lane, the hold cells on global routes drew
+# 0.135 against 0.304 mW, but the repair also put delay cells on the paths
+# from the lane outputs into the port blocks, which left those paths 5 ps
+# of setup slack; with the smallest delay cell alone, 6 ps (record "Power
+# recovery").
 
 # ----------------------------------------------------------------------------
 # Routing
