@@ -991,6 +991,15 @@ times the lane alone from its pin, reads its latest sink at 226.0 ps and
 its skew at 20.7 ps at SS. The trunk's latest arrival at a lane pin,
 149.1 ps, lies under the 165 ps of source latency in the lane constraints.
 
+One lane constraint set describes the lane in all four places, so each
+lane pin's trunk must lie within the source latency that it assumes (165
+ps at SS). From release 1.3 on, the ECO stage keeps only the leaf flavours
+that leave every trunk within it, and the clock check judges each trunk
+against the latency that ``constraints/lane_func.sdc`` states, beside the
+250 ps budget. In the 1 GHz grade of release 1.2 the trunk to
+``u_lane2/clk`` had reached 166.7 ps, and the check fails on that layout
+(record "Power recovery", section 6).
+
 16 Speed grades
 ===============
 
@@ -1040,3 +1049,26 @@ for ``fakeregfile_64x64`` and 1.8 mW for ``fakeregfile_128x64``), and the
 1 GHz grade's power and IR figures rest on it. Its IR drop with the macros'
 power scaled to 1 GHz is given once, as an estimate, in the record of its
 sign-off.
+
+17 Power recovery
+=================
+
+Release 1.3 takes power off both levels at fixed RTL, in both grades, with
+the measures planned from record "Power breakdown" (record "Power
+recovery"):
+
+- Flops with at least 45 ps of setup slack at SS after the clock tree take
+  the RVT twin of their scan flop in the repair after the tree; the top's
+  flops on paths to and from the lanes keep LVT, since those paths run in
+  the windows of the lane port budgets.
+- The top holds the wires into the lanes to 80 ps of slew through the
+  lane's budget views, and its other nets to 118 ps, where up to release
+  1.2 every net was held to 80 ps.
+- The lane's hold repair may take the kit's delay cells.
+- The ECO stage on each routed level swaps LVT data cells on hold paths
+  under the repair's margin for their RVT twins where setup allows.
+
+The goals of release 1.3, at most 27.55 mW a lane and 137.8 mW for the
+unit on the workload at 900 MHz, stand in the release's sign-off
+configurations and are not met; the measured figures are in the README.
+

@@ -72,3 +72,33 @@ clean_6_lane,2026-12-21,lane,make signoff (checkout of 422a9b8 on a replaced mac
 clean_6_vxu,2026-12-21,vxu,make signoff and hand-off (checkout of 422a9b8 on a replaced machine; empty build folder),79.1,0.0,8.3,0,0,2591.0,19.7,SIGNOFF OPEN on the listed die area goal alone; record check passed; own checks pass but top utilization; hand-off read back; damaged copy fails in the expected steps
 clean_6_1ghz_lane,2026-12-21,lane,make GRADE=1ghz signoff (checkout of 422a9b8 on a replaced machine),52.2,0.0,6.1,0,0,5086.5,54.5,SIGNOFF PASS; record check passed
 clean_6_1ghz_vxu,2026-12-21,vxu,make GRADE=1ghz signoff and hand-off (checkout of 422a9b8 on a replaced machine),12.4,0.0,10.2,0,0,2512.8,19.9,SIGNOFF OPEN on the listed die area goal alone; record check passed; own checks pass but top utilization; hand-off read back; damaged copy fails in the expected steps
+power_0_lane,2026-12-21,lane,placement (trial),59.4,0.0,not read,not read,not run,4681.2,54.1,the router's own power pricing in placement with random inputs; flow's non-macro power at placement 8.269 against 8.203 mW; not kept
+power_a_lane,2026-12-21,lane,repair after the tree (trial),29.8,0.0,4.3,not read,not run,not read,not read,every flop of release 1.2's repaired lane to RVT then setup repair by threshold swaps; 9.865 to 9.579 mW non-macro; registers to RVT kept as a measure
+power_b_lane,2026-12-21,lane,repair after the tree (trial),46.6,0.0,5.2,not read,not run,5001.2,not read,the router's power recovery and slack spending on the repaired lane; no cell changed; not kept
+power_1_lane,2026-12-21,lane,final,44.2,0.0,3.2,0,0,not read,not read,flops with 45 ps of slack to RVT before the tree; non-macro 9.569 mW; hold at FF under the release; swap moved after the tree
+power_1_vxu,2026-12-21,vxu,final,21.8,0.0,4.6,0,0,not read,not read,the same and the top's 80 ps slew limit on the lane pins alone; non-macro 7.942 mW; hold at FF under the release
+power_2_lane,2026-12-21,lane,final,41.2,0.0,7.6,0,0,not read,not read,swap after the tree before its setup and hold repair; power not read
+power_2_vxu,2026-12-21,vxu,final,7.2,0.0,9.9,0,0,not read,not read,the same; hold buffers on lane output paths took the setup slack of RVT port flops; swap moved after the hold repair
+power_3_lane,2026-12-21,lane,final,51.5,0.0,10.2,0,0,not read,not read,swap after the hold repair then setup and hold repaired again; non-macro 9.616 mW; kept
+power_3_vxu,2026-12-21,vxu,final,20.0,0.0,4.2,0,0,not read,not read,the same; non-macro 8.005 mW; hold at FF short (scan input of the dispatch buffer)
+power_c_lane,2026-12-21,lane,repair after the tree (trial),43.7,0.0,7.5,not read,not run,not read,not read,lane tree without BUFx12; non-macro 9.512 against 9.539 mW; not kept
+power_4_lane,2026-12-21,lane,final,40.1,0.0,11.4,0,0,not read,not read,tree slew aim 75 ps at the flops; non-macro 9.532 mW; lane clock 7 ps later
+power_4_vxu,2026-12-21,vxu,final,6.5,0.0,2.1,0,0,not read,not read,the same in the top; non-macro 7.766 mW; tree 1.84 mW; lane output paths lost 14 ps; not kept
+power_h_vxu,2026-12-21,vxu,global route (trial),-6.5,not read,10.2,not read,not run,not read,not read,top hold repair with the kit's delay cells; hold cells 0.135 against 0.304 mW on global routes
+power_6_lane,2026-12-21,lane,final,48.7,0.0,12.3,0,0,not read,not read,delay cells for hold; non-macro 9.439 mW
+power_6_vxu,2026-12-21,vxu,global route,-516.5,not read,-25.5,6246,not run,not read,not read,delay cells and lane-path flops kept LVT; repair on global routes added 3739 buffers for slow edges into and over the lanes; overflow
+power_7_vxu,2026-12-21,vxu,final,6.3,0.0,10.1,0,0,not read,not read,other nets at 118 ps; non-macro 8.049 mW; lane output paths at 6 ps; not kept
+power_9_lane,2026-12-21,lane,final,33.3,0.0,12.5,0,0,not read,not read,lane tree back at the default slew aim; non-macro 9.514 mW; kept
+power_9_vxu,2026-12-21,vxu,final,25.6,0.0,8.4,0,0,not read,not read,top hold repair without delay cells; non-macro 8.028 mW; kept for both grades
+power_10_vxu,2026-12-21,vxu,final,6.1,0.0,8.5,0,0,not read,not read,top hold repair with the smallest delay cell alone; not kept
+power_9_1ghz_lane,2026-12-21,lane,final (1 GHz),34.3,0.0,7.8,0,0,not read,not read,the kept measures in the 1 GHz grade
+power_9_1ghz_vxu,2026-12-21,vxu,final (1 GHz),5.8,0.0,9.6,0,0,not read,not read,the kept measures in the 1 GHz grade; hold at FF under release 1.2's 10.2 ps in the flow
+power_12_vxu,2026-12-21,vxu,final (both grades),7.8,0.0,7.0,0,0,not read,not read,top hold margin 2 ps more; 1 GHz -14.8 and +7.8 ps; not kept
+power_13_vxu,2026-12-21,vxu,final (both grades),25.6,0.0,3.1,0,0,not read,not read,ECO hold swaps also to smaller buffers; 1 GHz hold +0.4 ps; not kept
+power_14_vxu,2026-12-21,vxu,final (1 GHz),-28.3,not read,9.1,0,0,not read,not read,1 GHz top with 80 ps on every net; lane output paths -28 ps; not kept
+power_15_vxu,2026-12-21,vxu,final (1 GHz),-16.2,not read,6.0,0,0,not read,not read,1 GHz top without the register swap; AXI4-Lite stall counter -16 ps; not kept
+power_16_vxu,2026-12-21,vxu,global route (1 GHz),-374.9,not read,11.1,not read,not run,not read,not read,1 GHz top without the lane-pin slew limit in its views; stall counter -539 ps at placement; not kept
+clean_7_lane,2026-12-21,lane,make SIGNOFF_FLAGS=--record signoff (clean checkout of c5504c0; empty build folder),47.8,0.0,12.2,0,0,4981.0,54.1,SIGNOFF OPEN on the listed power goal alone (28.16 mW against 27.55; 9.388 mW own); figures recorded; release 1.3
+clean_7_vxu,2026-12-21,vxu,make SIGNOFF_FLAGS=--record signoff and hand-off (clean checkout of c5504c0),71.3,0.0,6.0,0,0,2432.9,19.8,SIGNOFF OPEN on the listed die area and power goals (140.67 mW against 137.8; 8.040 mW own) and the lane's verdict; hold at FF under release 1.2's 8.3 ps (listed); own checks pass but top utilization; hand-off read back; damaged copy fails in the expected steps; release 1.3
+clean_7_1ghz_lane,2026-12-21,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record signoff (clean checkout of c5504c0),42.6,0.0,7.3,0,0,5050.5,54.5,SIGNOFF PASS; 30.96 mW; figures recorded; release 1.3
+clean_7_1ghz_vxu,2026-12-21,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record signoff and hand-off (clean checkout of c5504c0),6.2,0.0,9.7,0,0,2492.5,20.0,SIGNOFF OPEN on the listed die area goal alone; 154.65 mW; hold at FF under release 1.2's 10.2 ps (listed); own checks pass but top utilization; release 1.3
