@@ -90,11 +90,11 @@ clock arrives nearest the mean arrival at the registers of the unit, and
 the front end and the load-store unit must be clocked at that insertion.
 The specification gives no fixed figure for it, only the budgets of the
 Shendi-VXU specification, section 15, which limit the insertion from the
-port to any sink to 590 ps at SS. On the layouts of commit 27188f7 the
-project's clock check found the mean arrival of the lanes at 345.9 ps and
-the top's own sinks at 336.8 to 358.9 ps after the port at SS (205.1 ps
-and 194.1 to 209.1 ps at FF). The latest sink, 361.8 ps at SS, is the
-measured insertion.
+port to any sink to 590 ps at SS. On the layouts of release 1.3 (commit
+c5504c0) the project's clock check found the mean arrival of the lanes at
+358.8 ps and the top's own sinks at 346.2 to 375.9 ps after the port at SS
+(211.4 ps and 199.0 to 223.2 ps at FF). The latest sink, 375.9 ps at SS,
+is the measured insertion.
 
 The AXI4-Lite clock of 450 MHz is divided from the core clock outside the
 unit. The chip gives its phase on ``aclken``, high in each core cycle that
@@ -179,12 +179,12 @@ may change from the reference edge on and outputs do not change before it.
 The AXI4-Lite ports count from ``axi_clk``, and in shift each port has 4 ns
 of the 10 ns period.
 
-The sign-off of the top, with the lanes timed by their views, met setup at
-SS with +79.1 ps and hold at FF with +8.3 ps. Flat timing of the same
-layouts, with the extracted wires of all four lanes, met setup at SS with
-+60.0 ps and hold at FF with +5.5 ps in both modes, and every lane port in
-every instance held to the lane's port budgets (272 of 272 entries; record
-"Top placed and routed against the lane budgets").
+The sign-off of the top of release 1.3, with the lanes timed by their
+views, met setup at SS with +71.3 ps and hold at FF with +6.0 ps. Flat
+timing of the same layouts, with the extracted wires of all four lanes, met
+setup at SS with +46.4 ps and hold at FF with +5.8 ps in both modes, and
+every lane port in every instance held to the lane's port budgets (272 of
+272 entries, worst +14.1 ps; record "Release 1.3").
 
 7 Hand-off views
 ================
@@ -248,10 +248,10 @@ section 8).
 
 The power figures rest on the same macros. The limits give each 64x64 macro
 1.4 mW and each 128x64 macro 1.8 mW at 900 MHz, and the IR runs saw about
-6.9 mA a macro. The run of the top counts each lane at the 28.53 mW of the
-lane run, 142.6 mW for the unit on the workload run. The worst drops,
-0.776% in the lane and 1.485% in the top (Shendi-VXU specification, section
-14), are therefore estimates, with ideal supplies on the supply pins of
+6.9 mA a macro. The run of the top of release 1.3 counts each lane at the
+28.16 mW of the lane run, 140.7 mW for the unit on the workload run. The
+worst drops, 0.776% in the lane and 1.483% in the top (record "Release
+1.3"), are therefore estimates, with ideal supplies on the supply pins of
 each level. No bump map was given, and neither the drop with feeds at bumps
 nor the current density was measured (record "Static IR drop of the top and
 the lane").
@@ -297,11 +297,11 @@ item                               900 MHz release         1 GHz grade
 ``clk`` and ``axi_clk``            1,111 and 2,222 ps      1,000 and 2,000 ps
 reset assertion to the             1,111 and 2,222 ps      1,000 and 2,000 ps
 synchronizers, from the pin
-lanes' mean clock arrival, SS      345.9 ps                358.1 ps
-top's own sinks from the mean, SS  -9.1 to +13.0 ps        -10.1 to +13.1 ps
-latest sink, SS                    361.8 ps                380.6 ps
-unit power on the workload         142.6 mW                156.2 mW
-worst static drop, lane and top    0.776% and 1.485%       0.843% and 1.533%
+lanes' mean clock arrival, SS      358.8 ps                357.7 ps
+top's own sinks from the mean, SS  -12.6 to +17.1 ps       -13.9 to +12.4 ps
+latest sink, SS                    375.9 ps                373.9 ps
+unit power on the workload         140.7 mW                154.6 mW
+worst static drop, lane and top    0.776% and 1.483%       0.843% and 1.535%
 =================================  ======================  ======================
 
 The constraint files are the same files for both grades. They take the
@@ -310,8 +310,8 @@ with ``VXU_GRADE=1ghz`` for the 1 GHz grade, and with the variable unset or
 ``900mhz`` for the release; any other value stops them with an error. The
 outside delays of the unit's ports are the same in both grades, in ps, so
 the front end and the load-store unit keep the same share of a shorter
-cycle. The grade's figures come from the sign-off runs of record "1 GHz
-grade: sign-off" and the clock check of the clean build of release 1.2; its power and
-drop rest on the macros' locked power at 900 MHz, and with that power
-scaled to 1 GHz the drop was estimated at about 0.87% in the lane and
-1.54% in the top.
+cycle. The figures of both grades come from the sign-off runs and the
+clock check of the clean build of release 1.3 (record "Release 1.3"); the
+grade's power and drop rest on the macros' locked power at 900 MHz, and
+with that power scaled to 1 GHz release 1.2's drop was estimated at about
+0.87% in the lane and 1.54% in the top.
