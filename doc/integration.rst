@@ -266,18 +266,25 @@ limit.
 ============
 
 The pending list of the sign-off (``signoff/pending``) holds the rows
-listed below as of release 1.2.
+listed below as of release 1.3.
 
-===============================  ====================================  ==========
+===============================  ====================================  ==============
 row                              figure                                goal
-===============================  ====================================  ==========
-``top-utilization``              19.7% of the strip, placed top        52%
+===============================  ====================================  ==============
+``top-utilization``              19.8% of the strip, placed top        52%
+                                 (20.0% in the 1 GHz grade)
 ``vxu:goals:die_area_um2``       61,013 um2, die 156.06 um tall        52,300 um2
 ``vxu-1ghz:goals:die_area_um2``  the same, in the 1 GHz grade          52,300 um2
-===============================  ====================================  ==========
+``lane:goals:power_mw``          28.16 mW a lane at 900 MHz            27.55 mW
+``vxu:goals:power_mw``           140.67 mW for the unit at 900 MHz     137.8 mW
+``top-hold-margin``              top's hold at FF +6.0 ps (900 MHz)    release 1.2's
+                                 and +9.7 ps (1 GHz)                   +8.3, +10.2 ps
+===============================  ====================================  ==============
 
-Both follow from the upright dispatch buffer macros, which set the strip at
-38.07 um, after three attempts to turn them failed on their M4 pin row. The
+The power goals and the hold margin are those of release 1.3 (record "Power
+recovery"). The first three rows follow from the upright dispatch buffer
+macros, which set the strip at 38.07 um, after three attempts to turn them
+failed on their M4 pin row. The
 row ``lane-port-budgets`` of release 1.0 (3 of 272 entries negative) was
 closed at commit 7256b2a, when the top's flow began to time its side of the
 lane ports against the lane budgets.

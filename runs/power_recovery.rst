@@ -208,8 +208,13 @@ Every margin of the specification holds at 900 MHz but one: the top's hold
 at FF, +6.0 ps against release 1.2's +8.3 ps, on the load data inputs into
 the port blocks' load registers. The flow's final stage read +8.4 ps on
 these paths after the ECO's hold swaps, and sign-off 2.4 ps less; the paths
-hold only RVT cells, so the swaps had nothing left to slow. It is listed in
-``signoff/pending`` (row ``top-hold-margin``).
+hold only RVT cells, so the swaps had nothing left to slow. On the worst
+of them, ``ld_data[76]`` to ``u_port1.ldw_data_q[12]``, the repair on
+global routes left +13.6 ps at FF; the extracted wires made its data path
+3.2 ps faster (52.6 against 49.4 ps) and moved the register's clock 1.4 ps
+later against the input's reference, for +9.7 ps in the flow and +6.7 ps
+(functional mode) in sign-off. It is listed in ``signoff/pending`` (row
+``top-hold-margin``).
 
 4.3 The 1 GHz grade
 -------------------
