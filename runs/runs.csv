@@ -105,3 +105,4 @@ clean_7_1ghz_vxu,2026-12-21,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record signoff a
 release_5_lane,2026-12-21,lane,signoff run --release lane (clean checkout of c5504c0),47.8,0.0,12.2,0,0,4981.0,54.1,SIGNOFF FAIL on the listed power goal alone; record check passed; release 1.3
 release_5_vxu,2026-12-21,vxu,signoff run --release vxu (clean checkout of c5504c0),71.3,0.0,6.0,0,0,2432.9,19.8,SIGNOFF FAIL on the listed die area and power goals and the lane's verdict (levels); record check passed; release 1.3
 release_5_1ghz_lane,2026-12-21,lane,signoff run --release lane-1ghz (clean checkout of c5504c0),42.6,0.0,7.3,0,0,5050.5,54.5,SIGNOFF PASS; record check passed; release 1.3
+release_5_1ghz_vxu,2026-12-21,vxu,signoff run --release vxu-1ghz (clean checkout of c5504c0),6.2,0.0,9.7,0,0,2492.5,20.0,SIGNOFF FAIL on the listed die area goal alone; record check passed; release 1.3
