@@ -83,3 +83,66 @@ proc hold_repair {margin} {
     set_dont_use $::hold_delay_cells
   }
 }
+
+# Delay twins for the hold paths from input ports. On every path from the
+# named ports whose hold slack at FF lies under the margin, the buffers are
+# taken from the port side, and the first that has a delay cell of its width
+# or narrower (the kit's HBnxp67 of the same threshold voltage) becomes that
+# cell: no cell is added, and the row keeps its room. A swap is kept only
+# if the setup slack through the cell stays at or above the setup margin.
+# Returns the lines for the stage report.
+proc input_hold_swap {ports margin setup_margin} {
+  set twins {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67 BUFx4f HB4xp67 BUFx5 HB4xp67}
+  set paths [find_timing_paths -path_delay min -from [get_ports $ports] \
+               -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  set before [expr {[llength $paths] > 0 ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  set swaps 0
+  set refused 0
+  set none 0
+  set done {}
+  foreach path $paths {
+    set swapped 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst   [get_cells -of_objects $pin]
+      set name   [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {[dict exists $done $name]} {
+        set swapped 1
+        break
+      }
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R)$} $master -> base flavour]
+          || ![dict exists $twins $base]} {
+        continue
+      }
+      set twin [dict get $twins $base]_ASAP7_75t_$flavour
+      replace_cell $name $twin
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $setup_margin} {
+        replace_cell $name $master
+        incr refused
+        continue
+      }
+      dict set done $name $twin
+      incr swaps
+      set swapped 1
+      break
+    }
+    if {!$swapped} {
+      incr none
+    }
+  }
+  set paths [find_timing_paths -path_delay min -from [get_ports $ports] \
+               -group_path_count 1 -endpoint_path_count 1]
+  set after [expr {[llength $paths] > 0 ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  set lines {}
+  lappend lines [format "%-30s %7s ps" "input hold WNS, before swaps" $before]
+  lappend lines [format "%-30s %7d" "input buffers to delay cells" $swaps]
+  lappend lines [format "%-30s %7d" "swaps taken back for setup" $refused]
+  lappend lines [format "%-30s %7d" "input paths with no buffer" $none]
+  lappend lines [format "%-30s %7s ps" "input hold WNS, after swaps" $after]
+  return $lines
+}

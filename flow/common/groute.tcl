@@ -81,6 +81,13 @@ repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin_tree -skip_buffer_removal
 hold_repair $hold_margin_tree
 
+# Where the settings give a hold margin for input ports, the buffers on the
+# paths from them that end under it take their delay twins.
+if {[info exists input_hold_margin]} {
+  lappend stage_lines {*}[input_hold_swap $input_hold_margin_ports \
+                            [expr {$hold_margin_tree + $input_hold_margin}] $setup_margin_tree]
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

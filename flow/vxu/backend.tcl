@@ -109,6 +109,30 @@ set setup_margin_tree      10
 # grade keeps 13 ps (record "1 GHz grade: sign-off").
 set hold_margin_tree       [dict get {900mhz 10 1ghz 13} $::env(VXU_GRADE)]
 
+# Sign-off reads hold on the paths from the top's clk inputs into its
+# registers below the flow on the same routed top: its extraction puts the
+# capturing registers' clock 2.3 ps further behind the registers that the
+# port delays count from, and the data path 1.4 ps faster. In release 1.3
+# the worst of them, ld_data[76] into u_port1's load register, read +9.7 ps
+# in the flow and +6.0 ps in sign-off at FF (900 MHz), under the +8.3 ps of
+# release 1.2; at 1 GHz +9.7 ps against +10.2. On global routes these paths
+# read up to 13 ps more than on the routed top (u_port3's load registers
+# +21.8 against +8.4 ps), where the routed tree moves the port blocks'
+# clock against the registers that the port delays count from. So on
+# global routes, after the hold repair, each path from these inputs that
+# ends under the repair's margin plus this one has its first buffer from
+# the port swapped for the delay cell of its width (flow/common/corners.tcl,
+# input_hold_swap), about 9 ps more at FF for no area. With 4 ps here, the
+# 57 paths under 14 ps took delay cells and sign-off still read ld_data[76]
+# at +6.6 ps; with 20 ps no path that stays a buffer ended under +12.5 ps
+# in the flow. Timed with 4 ps more margin in the repairs themselves, the
+# same paths drew 460 to 530 more hold buffers into the packed port blocks,
+# and the lane-output windows beside them lost 20 ps of setup (record "Top
+# hold margin on the input ports").
+set input_hold_margin        20
+set input_hold_margin_ports  {disp_valid disp_uop* disp_scalar* cmpl_credit
+                              ld_valid ld_preg* ld_data* st_ready aclken scan_in*}
+
 # The top's hold repair keeps to the cells of its other repairs. With the
 # kit's delay cells, as in the lane, the hold cells on global routes drew
 # 0.135 against 0.304 mW, but the repair also put delay cells on the paths
