@@ -1072,3 +1072,12 @@ The goals of release 1.3, at most 27.55 mW a lane and 137.8 mW for the
 unit on the workload at 900 MHz, stand in the release's sign-off
 configurations and are not met; the measured figures are in the README.
 
+The top keeps hold on the paths from its ``clk`` inputs with a margin of
+its own, in both grades: on global routes, after the hold repair, each such
+path under the repair's margin plus 20 ps takes the kit's delay cell of the
+same width in place of its first buffer from the port, where setup allows
+(record "Top hold margin on the input ports"). The routed tree moves the
+port blocks' clock against the register that the port delays count from
+by up to 13 ps after global routing, so the repair's own margin did not
+reach sign-off on these paths.
+

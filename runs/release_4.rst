@@ -1,10 +1,16 @@
 .. ==========================================================================
-.. release_4.rst : release 1.3, both speed grades from one clean checkout
+.. release_4.rst : first build of release 1.3, both speed grades
 .. ==========================================================================
 
-================
-Release 1.3
-================
+==============================
+Release 1.3: first build
+==============================
+
+This build of commit c5504c0 missed one margin of the release: the top's
+hold slack at FF fell under release 1.2's in both grades (section 4). The
+cure is in record "Top hold margin on the input ports", and release 1.3 is
+the second build, of commit 1a9dd01, in record "Release 1.3". The figures
+below are those of the first build.
 
 1 Run
 =====

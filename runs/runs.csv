@@ -106,3 +106,15 @@ release_5_lane,2026-12-21,lane,signoff run --release lane (clean checkout of c55
 release_5_vxu,2026-12-21,vxu,signoff run --release vxu (clean checkout of c5504c0),71.3,0.0,6.0,0,0,2432.9,19.8,SIGNOFF FAIL on the listed die area and power goals and the lane's verdict (levels); record check passed; release 1.3
 release_5_1ghz_lane,2026-12-21,lane,signoff run --release lane-1ghz (clean checkout of c5504c0),42.6,0.0,7.3,0,0,5050.5,54.5,SIGNOFF PASS; record check passed; release 1.3
 release_5_1ghz_vxu,2026-12-21,vxu,signoff run --release vxu-1ghz (clean checkout of c5504c0),6.2,0.0,9.7,0,0,2492.5,20.0,SIGNOFF FAIL on the listed die area goal alone; record check passed; release 1.3
+input_hold_1,2026-12-21,vxu,final,5.7,0.0,8.4,0,not run,2474.8,not read,4 ps more hold margin on the clk inputs in both repairs and the ECO; 533 hold buffers on global routes in packed port blocks; lane-output setup -20 ps; not kept
+input_hold_1_1ghz,2026-12-21,vxu,final (1 GHz),-16.8,not read,9.7,0,not run,2511.3,not read,as input_hold_1; setup missed; not kept
+input_hold_2,2026-12-21,vxu,final,6.7,0.0,9.9,0,not run,2469.7,not read,4 ps more hold margin on the clk inputs in the repair after the tree alone; 462 hold buffers on global routes; not kept
+input_hold_2_1ghz,2026-12-21,vxu,final (1 GHz),-17.8,not read,10.4,0,not run,2511.3,not read,as input_hold_2; setup missed; not kept
+input_hold_3,2026-12-21,vxu,signoff --only timing,71.5,0.0,6.2,0,not run,2432.9,not read,57 input buffers to delay cells on global routes under 14 ps; sign-off hold +6.2 ps on ld_data[76] (not swapped); not kept
+input_hold_3_1ghz,2026-12-21,vxu,signoff --only timing (1 GHz),4.1,0.0,11.8,0,not run,2492.5,not read,42 input buffers to delay cells under 17 ps
+input_hold_4,2026-12-21,vxu,signoff --only timing,69.8,0.0,10.4,0,not run,2432.9,not read,440 input buffers to delay cells on global routes under 30 ps; flat hold +8.0 ps; budgets 272 of 272 non-negative; kept
+input_hold_4_1ghz,2026-12-21,vxu,signoff --only timing (1 GHz),5.9,0.0,12.0,0,not run,2492.5,not read,457 input buffers to delay cells under 33 ps (3 refused for setup); flat hold +10.0 ps; budgets 272 of 272 non-negative; kept
+clean_8_lane,2026-12-21,lane,make SIGNOFF_FLAGS=--record signoff (clean checkout of 1a9dd01; empty build folder),47.8,0.0,12.2,0,0,4981.0,54.1,SIGNOFF OPEN on the listed power goal alone (28.16 mW against 27.55; 9.388 mW own); lane identical to the first build's; release 1.3
+clean_8_vxu,2026-12-21,vxu,make SIGNOFF_FLAGS=--record signoff and hand-off (clean checkout of 1a9dd01),69.8,0.0,10.4,0,0,2432.9,19.8,SIGNOFF OPEN on the listed die area and power goals (140.61 mW against 137.8; 7.983 mW own) and the lane's verdict; flat hold +9.2 ps; budgets 272 of 272 (worst +14.0 ps); own checks pass but top utilization; hand-off read back; release 1.3
+clean_8_1ghz_lane,2026-12-21,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record signoff (clean checkout of 1a9dd01),42.6,0.0,7.3,0,0,5050.5,54.5,SIGNOFF PASS; 30.96 mW; release 1.3
+clean_8_1ghz_vxu,2026-12-21,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record signoff and hand-off (clean checkout of 1a9dd01),5.9,0.0,12.0,0,0,2492.5,20.0,SIGNOFF OPEN on the listed die area goal alone; 154.56 mW; flat hold +9.5 ps; budgets 272 of 272 (worst +11.8 ps); own checks pass but top utilization; release 1.3
