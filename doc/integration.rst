@@ -91,9 +91,9 @@ the front end and the load-store unit must be clocked at that insertion.
 The specification gives no fixed figure for it, only the budgets of the
 Shendi-VXU specification, section 15, which limit the insertion from the
 port to any sink to 590 ps at SS. On the layouts of release 1.3 (commit
-c5504c0) the project's clock check found the mean arrival of the lanes at
-358.8 ps and the top's own sinks at 346.2 to 375.9 ps after the port at SS
-(211.4 ps and 199.0 to 223.2 ps at FF). The latest sink, 375.9 ps at SS,
+1a9dd01) the project's clock check found the mean arrival of the lanes at
+358.8 ps and the top's own sinks at 345.9 to 375.7 ps after the port at SS
+(211.4 ps and 198.8 to 222.5 ps at FF). The latest sink, 375.7 ps at SS,
 is the measured insertion.
 
 The AXI4-Lite clock of 450 MHz is divided from the core clock outside the
@@ -180,11 +180,20 @@ The AXI4-Lite ports count from ``axi_clk``, and in shift each port has 4 ns
 of the 10 ns period.
 
 The sign-off of the top of release 1.3, with the lanes timed by their
-views, met setup at SS with +71.3 ps and hold at FF with +6.0 ps. Flat
+views, met setup at SS with +69.8 ps and hold at FF with +10.4 ps. Flat
 timing of the same layouts, with the extracted wires of all four lanes, met
-setup at SS with +46.4 ps and hold at FF with +5.8 ps in both modes, and
-every lane port in every instance held to the lane's port budgets (272 of
-272 entries, worst +14.1 ps; record "Release 1.3").
+setup at SS with +46.4 ps and hold at FF with +9.2 ps (func) and +10.4 ps
+(shift), and every lane port in every instance held to the lane's port
+budgets (272 of 272 entries, worst +14.0 ps; record "Release 1.3").
+
+Hold on the paths from the inputs is met with a margin of its own: the
+routed tree moves the port blocks' clock against the register that the
+port delays count from by up to 13 ps between global routes and the routed
+top, and sign-off reads these paths 3 to 4 ps below the flow. On global
+routes the top's flow therefore gives each input path under 20 ps more than
+its hold margin a delay cell in place of its first buffer (record "Top hold
+margin on the input ports"). An input into the unit may change from the
+reference edge on, as the constraints state; the margin is the unit's.
 
 7 Hand-off views
 ================
@@ -249,8 +258,8 @@ section 8).
 The power figures rest on the same macros. The limits give each 64x64 macro
 1.4 mW and each 128x64 macro 1.8 mW at 900 MHz, and the IR runs saw about
 6.9 mA a macro. The run of the top of release 1.3 counts each lane at the
-28.16 mW of the lane run, 140.7 mW for the unit on the workload run. The
-worst drops, 0.776% in the lane and 1.483% in the top (record "Release
+28.16 mW of the lane run, 140.6 mW for the unit on the workload run. The
+worst drops, 0.776% in the lane and 1.486% in the top (record "Release
 1.3"), are therefore estimates, with ideal supplies on the supply pins of
 each level. No bump map was given, and neither the drop with feeds at bumps
 nor the current density was measured (record "Static IR drop of the top and
@@ -276,13 +285,13 @@ row                              figure                                goal
 ``vxu:goals:die_area_um2``       61,013 um2, die 156.06 um tall        52,300 um2
 ``vxu-1ghz:goals:die_area_um2``  the same, in the 1 GHz grade          52,300 um2
 ``lane:goals:power_mw``          28.16 mW a lane at 900 MHz            27.55 mW
-``vxu:goals:power_mw``           140.67 mW for the unit at 900 MHz     137.8 mW
-``top-hold-margin``              top's hold at FF +6.0 ps (900 MHz)    release 1.2's
-                                 and +9.7 ps (1 GHz)                   +8.3, +10.2 ps
+``vxu:goals:power_mw``           140.61 mW for the unit at 900 MHz     137.8 mW
 ===============================  ====================================  ==============
 
-The power goals and the hold margin are those of release 1.3 (record "Power
-recovery"). The first three rows follow from the upright dispatch buffer
+The power goals are those of release 1.3 (record "Power recovery"). The
+row ``top-hold-margin`` of release 1.3's first build (the top's hold at FF
++6.0 ps against release 1.2's +8.3 ps) was closed at commit 1a9dd01
+(record "Top hold margin on the input ports"). The first three rows follow from the upright dispatch buffer
 macros, which set the strip at 38.07 um, after three attempts to turn them
 failed on their M4 pin row. The
 row ``lane-port-budgets`` of release 1.0 (3 of 272 entries negative) was
@@ -304,11 +313,11 @@ item                               900 MHz release         1 GHz grade
 ``clk`` and ``axi_clk``            1,111 and 2,222 ps      1,000 and 2,000 ps
 reset assertion to the             1,111 and 2,222 ps      1,000 and 2,000 ps
 synchronizers, from the pin
-lanes' mean clock arrival, SS      358.8 ps                357.7 ps
-top's own sinks from the mean, SS  -12.6 to +17.1 ps       -13.9 to +12.4 ps
-latest sink, SS                    375.9 ps                373.9 ps
-unit power on the workload         140.7 mW                154.6 mW
-worst static drop, lane and top    0.776% and 1.483%       0.843% and 1.535%
+lanes' mean clock arrival, SS      358.8 ps                357.6 ps
+top's own sinks from the mean, SS  -12.9 to +16.9 ps       -14.2 to +13.1 ps
+latest sink, SS                    375.7 ps                373.7 ps
+unit power on the workload         140.6 mW                154.6 mW
+worst static drop, lane and top    0.776% and 1.486%       0.843% and 1.535%
 =================================  ======================  ======================
 
 The constraint files are the same files for both grades. They take the

@@ -274,7 +274,8 @@ attempt           lane                                              top
                   power_9): 3,375 hold buffers of 0.137 mW          other nets (power_9), after the breakdown of
                                                                     power_6 showed 3,739 buffers for edges into the
                                                                     lanes
-best, sign-off    28.16 mW, 9.388 mW own (goal 27.55 and 8.78)      140.67 mW, 8.040 mW own (goal 137.8 and 7.58)
+best, sign-off    28.16 mW, 9.388 mW own (goal 27.55 and 8.78)      140.61 mW, 7.983 mW own (goal 137.8 and 7.58;
+                                                                    build of 1a9dd01, section 7)
 ================  ================================================  ================================================
 
 What limits them, from the breakdowns:
@@ -326,3 +327,19 @@ latency assumed     165.0          165.0
 
 These are the clock check's figures on the release build (clean_7 and
 clean_7_1ghz), which passes in both grades.
+
+7 After the first build
+=======================
+
+The figures of sections 4 to 6 are those of release 1.3's first build
+(commit c5504c0). Its top missed the hold margin of the release on its
+input paths, and commit 1a9dd01 gives those paths delay cells in place of
+their input buffers on global routes (record "Top hold margin on the input
+ports"); the lane is unchanged, byte for byte. In the release build of
+1a9dd01 (runs clean_8 and clean_8_1ghz, record "Release 1.3") the top draws
+140.614 mW for the unit at 900 MHz, 7.983 mW of its own (5.3% under release
+1.2's 8.426 mW, against the goal's 7.58 mW), and 154.562 mW and 9.146 mW at
+1 GHz: its combinational power fell by 0.058 and 0.087 mW, the delay cells
+drawing less than the buffers that they replaced. The rows of both power
+goals in ``signoff/pending`` give the release build's figures. The trunks of that
+build lie at 155.6 to 160.5 ps (900 MHz) and 155.8 to 160.2 ps (1 GHz).

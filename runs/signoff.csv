@@ -29,19 +29,19 @@ lane-1ghz,timed_endpoints,28968
 lane-1ghz,wire_length_um,211183
 vxu,bench_mask_path_cycles,6
 vxu,bench_uops_per_cycle,1
-vxu,cell_area_um2,2432.89
+vxu,cell_area_um2,2432.88
 vxu,core_area_um2,14162
 vxu,die_area_um2,61013.2
 vxu,excepted_endpoints,32
 vxu,exceptions,10
-vxu,hold_slack_ns,0.006013
+vxu,hold_slack_ns,0.010404
 vxu,max_delays_ns,13.333
 vxu,period_ns,1.111
-vxu,power_mw,140.671
-vxu,setup_slack_ns,0.071275
+vxu,power_mw,140.614
+vxu,setup_slack_ns,0.069779
 vxu,synth_cells,10386
 vxu,timed_endpoints,15742
-vxu,wire_length_um,186848
+vxu,wire_length_um,186769
 vxu-1ghz,bench_mask_path_cycles,6
 vxu-1ghz,bench_uops_per_cycle,1
 vxu-1ghz,cell_area_um2,2492.47
@@ -49,11 +49,11 @@ vxu-1ghz,core_area_um2,14162
 vxu-1ghz,die_area_um2,61013.2
 vxu-1ghz,excepted_endpoints,32
 vxu-1ghz,exceptions,10
-vxu-1ghz,hold_slack_ns,0.009682
+vxu-1ghz,hold_slack_ns,0.011965
 vxu-1ghz,max_delays_ns,13
 vxu-1ghz,period_ns,1
-vxu-1ghz,power_mw,154.648
-vxu-1ghz,setup_slack_ns,0.006249
+vxu-1ghz,power_mw,154.562
+vxu-1ghz,setup_slack_ns,0.005855
 vxu-1ghz,synth_cells,10847
 vxu-1ghz,timed_endpoints,15742
-vxu-1ghz,wire_length_um,192673
+vxu-1ghz,wire_length_um,192493
