@@ -118,3 +118,7 @@ clean_8_lane,2026-12-21,lane,make SIGNOFF_FLAGS=--record signoff (clean checkout
 clean_8_vxu,2026-12-21,vxu,make SIGNOFF_FLAGS=--record signoff and hand-off (clean checkout of 1a9dd01),69.8,0.0,10.4,0,0,2432.9,19.8,SIGNOFF OPEN on the listed die area and power goals (140.61 mW against 137.8; 7.983 mW own) and the lane's verdict; flat hold +9.2 ps; budgets 272 of 272 (worst +14.0 ps); own checks pass but top utilization; hand-off read back; release 1.3
 clean_8_1ghz_lane,2026-12-21,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record signoff (clean checkout of 1a9dd01),42.6,0.0,7.3,0,0,5050.5,54.5,SIGNOFF PASS; 30.96 mW; release 1.3
 clean_8_1ghz_vxu,2026-12-21,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record signoff and hand-off (clean checkout of 1a9dd01),5.9,0.0,12.0,0,0,2492.5,20.0,SIGNOFF OPEN on the listed die area goal alone; 154.56 mW; flat hold +9.5 ps; budgets 272 of 272 (worst +11.8 ps); own checks pass but top utilization; release 1.3
+release_6_lane,2026-12-22,lane,signoff run --release lane (clean checkout of 1a9dd01),47.8,0.0,12.2,0,0,4981.0,54.1,SIGNOFF FAIL on the listed power goal alone; record check passed; release 1.3
+release_6_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 1a9dd01),69.8,0.0,10.4,0,0,2432.9,19.8,SIGNOFF FAIL on the listed die area and power goals and the lane's verdict (levels); record check passed; release 1.3
+release_6_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 1a9dd01),42.6,0.0,7.3,0,0,5050.5,54.5,SIGNOFF PASS; record check passed; release 1.3
+release_6_1ghz_vxu,2026-12-22,vxu,signoff run --release vxu-1ghz (clean checkout of 1a9dd01),5.9,0.0,12.0,0,0,2492.5,20.0,SIGNOFF FAIL on the listed die area goal alone; record check passed; release 1.3
