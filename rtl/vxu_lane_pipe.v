@@ -76,7 +76,17 @@ module vxu_lane_pipe (
 
   integer slice;
 
-  always @(posedge clk) begin
+  // Mask slice clock, open in reset for the reset value
+  wire mask_clk;
+
+  vxu_clock_gate u_mask_gate (
+    .clk_in      (clk),
+    .enable      (~reset_n | msk_valid),
+    .test_enable (scan_en),
+    .clk_out     (mask_clk)
+  );
+
+  always @(posedge mask_clk) begin
     for (slice = 0; slice < 8; slice = slice + 1) begin
       if (!reset_n) begin
         mask_slice_q[slice] <= {14{1'b1}};
@@ -341,6 +351,7 @@ module vxu_lane_pipe (
   vxu_mul u_mul (
     .clk      (clk),
     .rst_n    (reset_n),
+    .scan_en  (scan_en),
     .in_valid (ex_mul_q),
     .in_width (ex_width_q),
     .in_a     (src_a),
@@ -381,27 +392,53 @@ module vxu_lane_pipe (
     end
   end
 
-  always @(posedge clk) begin
-    if (ex_mul_q) begin
-      m1_wide_q        <= ex_width_q[1];
-      m1_vd_q          <= ex_vd_q;
-      m1_seq_q         <= ex_seq_q;
-      m1_byte_enable_q <= byte_enable_q;
-      m1_old_q         <= src_c;
-    end
-    if (m1_valid_q) begin
-      m2_wide_q        <= m1_wide_q;
-      m2_vd_q          <= m1_vd_q;
-      m2_seq_q         <= m1_seq_q;
-      m2_byte_enable_q <= m1_byte_enable_q;
-      m2_old_q         <= m1_old_q;
-    end
-    if (m2_valid_q & m2_wide_q) begin
-      m3_vd_q          <= m2_vd_q;
-      m3_seq_q         <= m2_seq_q;
-      m3_byte_enable_q <= m2_byte_enable_q;
-      m3_old_q         <= m2_old_q;
-    end
+  // Each stage's clock runs only for a multiply in it
+  wire m1_clk;
+  wire m2_clk;
+  wire m3_clk;
+
+  vxu_clock_gate u_m1_gate (
+    .clk_in      (clk),
+    .enable      (ex_mul_q),
+    .test_enable (scan_en),
+    .clk_out     (m1_clk)
+  );
+
+  vxu_clock_gate u_m2_gate (
+    .clk_in      (clk),
+    .enable      (m1_valid_q),
+    .test_enable (scan_en),
+    .clk_out     (m2_clk)
+  );
+
+  vxu_clock_gate u_m3_gate (
+    .clk_in      (clk),
+    .enable      (m2_valid_q & m2_wide_q),
+    .test_enable (scan_en),
+    .clk_out     (m3_clk)
+  );
+
+  always @(posedge m1_clk) begin
+    m1_wide_q        <= ex_width_q[1];
+    m1_vd_q          <= ex_vd_q;
+    m1_seq_q         <= ex_seq_q;
+    m1_byte_enable_q <= byte_enable_q;
+    m1_old_q         <= src_c;
+  end
+
+  always @(posedge m2_clk) begin
+    m2_wide_q        <= m1_wide_q;
+    m2_vd_q          <= m1_vd_q;
+    m2_seq_q         <= m1_seq_q;
+    m2_byte_enable_q <= m1_byte_enable_q;
+    m2_old_q         <= m1_old_q;
+  end
+
+  always @(posedge m3_clk) begin
+    m3_vd_q          <= m2_vd_q;
+    m3_seq_q         <= m2_seq_q;
+    m3_byte_enable_q <= m2_byte_enable_q;
+    m3_old_q         <= m2_old_q;
   end
 
   // 8- and 16-bit results are ready in M3, 32-bit results one cycle later

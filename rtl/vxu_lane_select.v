@@ -145,6 +145,20 @@ module vxu_lane_select #(
   wire [1:0] init_mask_wait = need_mask ? al_mask_wait : 2'd0;
   wire [2:0] init_mask_tag  = al_cmp ? al_md : al_vm;
 
+  // Fields written into the new entry
+  localparam WORD_BITS = 6 + 4 + 2 + 3 * 6 + 2 + 2 * 3 + 6 + 3 + 32 + SEQ_BITS + STORE_BITS;
+
+  wire [WORD_BITS-1:0] alloc_word = {al_alu, al_mul, al_cmp, al_load, al_store, al_none,
+                                     al_op, al_width, al_vd, al_vs1, al_vs2,
+                                     al_use_scalar, al_masked, al_vm, al_md,
+                                     init_src3, init_mask_tag, al_scalar, al_seq,
+                                     store_alloc_q};
+
+  // Each queue's entries see the word only when it is meant for that
+  // queue, so the other queue's data pins keep still.
+  wire [WORD_BITS-1:0] alu_queue_word = alloc_word & {WORD_BITS{~al_queue}};
+  wire [WORD_BITS-1:0] mul_queue_word = alloc_word & {WORD_BITS{al_queue}};
+
   // ==========================================================================
   // Entries
   // ==========================================================================
@@ -209,27 +223,14 @@ module vxu_lane_select #(
       reg   [SEQ_BITS-1:0] seq_q;
       reg [STORE_BITS-1:0] store_num_q;
 
+      wire [WORD_BITS-1:0] entry_word = (g < IQ_ENTRIES) ? alu_queue_word : mul_queue_word;
+
       always @(posedge entry_clk) begin
-        alu_q        <= al_alu;
-        mul_q        <= al_mul;
-        cmp_q        <= al_cmp;
-        load_q       <= al_load;
-        store_q      <= al_store;
-        none_q       <= al_none;
-        op_q         <= al_op;
-        width_q      <= al_width;
-        vd_q         <= al_vd;
-        vs1_q        <= al_vs1;
-        vs2_q        <= al_vs2;
-        use_scalar_q <= al_use_scalar;
-        masked_q     <= al_masked;
-        vm_q         <= al_vm;
-        md_q         <= al_md;
-        src3_q       <= init_src3;
-        mask_tag_q   <= init_mask_tag;
-        scalar_q     <= al_scalar;
-        seq_q        <= al_seq;
-        store_num_q  <= store_alloc_q;
+        {alu_q, mul_q, cmp_q, load_q, store_q, none_q,
+         op_q, width_q, vd_q, vs1_q, vs2_q,
+         use_scalar_q, masked_q, vm_q, md_q,
+         src3_q, mask_tag_q, scalar_q, seq_q,
+         store_num_q} <= entry_word;
       end
 
       // Wakeup

@@ -5,6 +5,7 @@
 module vxu_mask_unit (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [3:0]  compare_valid,
   input  [11:0] compare_tag,
   input  [7:0]  compare_width,
@@ -40,12 +41,28 @@ module vxu_mask_unit (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      in_hit_q  <= 32'd0;
+      in_hit_q <= 32'd0;
+    end else begin
+      in_hit_q <= hit_next;
+    end
+  end
+
+  // Width and bits clock, which runs with a compare from any lane
+  wire input_clk;
+
+  vxu_clock_gate u_input_gate (
+    .clk_in      (clk),
+    .enable      (~rst_n | (|compare_valid)),
+    .test_enable (scan_en),
+    .clk_out     (input_clk)
+  );
+
+  always @(posedge input_clk) begin
+    if (!rst_n) begin
       in_byte_q <= 4'd0;
       in_half_q <= 4'd0;
       in_bits_q <= 32'd0;
     end else begin
-      in_hit_q  <= hit_next;
       in_byte_q <= {compare_width[7:6] == 2'd0, compare_width[5:4] == 2'd0,
                     compare_width[3:2] == 2'd0, compare_width[1:0] == 2'd0};
       in_half_q <= {compare_width[7:6] == 2'd1, compare_width[5:4] == 2'd1,
@@ -97,6 +114,7 @@ module vxu_mask_unit (
   wire [255:0] mask_next;
   reg  [7:0]   chosen;
 
+
   genvar tag;
 
   generate
@@ -124,12 +142,28 @@ module vxu_mask_unit (
       assign mask_next[32*tag +: 32] = (mask_q & ~written) | value;
       assign complete[tag]           = &(arrived_q | hit);
 
-      always @(posedge clk) begin
+      // The tag's clock runs with a hit for it in the input register
+      wire mask_clk;
+
+      vxu_clock_gate u_mask_gate (
+        .clk_in      (clk),
+        .enable      (~rst_n | (|hit)),
+        .test_enable (scan_en),
+        .clk_out     (mask_clk)
+      );
+
+      always @(posedge mask_clk) begin
         if (!rst_n) begin
-          mask_q    <= 32'hFFFF_FFFF;
-          arrived_q <= 4'd0;
+          mask_q <= 32'hFFFF_FFFF;
         end else begin
           mask_q <= mask_next[32*tag +: 32];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          arrived_q <= 4'd0;
+        end else begin
           if (chosen[tag]) begin
             arrived_q <= 4'd0;
           end else begin

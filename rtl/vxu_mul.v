@@ -5,6 +5,7 @@
 module vxu_mul (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         in_valid,
   input  [1:0]  in_width,
   input  [63:0] in_a,
@@ -47,21 +48,36 @@ module vxu_mul (
   // products aH*bL and aL*bH, and its upper terms are dropped.
   wire wide = in_width[1];
 
+  // The operands follow every micro-op of the pipe, so they are held at
+  // zero outside a multiply to keep the byte multipliers still.
+  wire [63:0] operand_a = in_a & {64{in_valid}};
+  wire [63:0] operand_b = in_b & {64{in_valid}};
+
   wire [7:0] a_byte [0:7];
   wire [7:0] b_byte [0:7];
 
   genvar k;
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_byte
-      assign a_byte[k] = in_a[8*k+7:8*k];
-      assign b_byte[k] = in_b[8*k+7:8*k];
+      assign a_byte[k] = operand_a[8*k+7:8*k];
+      assign b_byte[k] = operand_b[8*k+7:8*k];
     end
   endgenerate
+
+  // Byte products and hold register clock
+  wire product_clk;
+
+  vxu_clock_gate u_product_gate (
+    .clk_in      (clk),
+    .enable      (in_valid | second_pass),
+    .test_enable (scan_en),
+    .clk_out     (product_clk)
+  );
 
   // Operand bytes A0, A1, B2 and B3 of each element for the second pass
   reg [31:0] hold_q [0:1];
 
-  always @(posedge clk) begin
+  always @(posedge product_clk) begin
     if (in_valid) begin
       hold_q[0] <= {b_byte[3], b_byte[2], a_byte[1], a_byte[0]};
       hold_q[1] <= {b_byte[7], b_byte[6], a_byte[5], a_byte[4]};
@@ -109,11 +125,9 @@ module vxu_mul (
 
   integer n;
 
-  always @(posedge clk) begin
-    if (in_valid | second_pass) begin
-      for (n = 0; n < 16; n = n + 1) begin
-        product_q[n] <= mul_a[n] * mul_b[n];
-      end
+  always @(posedge product_clk) begin
+    for (n = 0; n < 16; n = n + 1) begin
+      product_q[n] <= mul_a[n] * mul_b[n];
     end
   end
 
@@ -166,13 +180,21 @@ module vxu_mul (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (m2_valid_q) begin
-      result_q <= m2_second_q          ? result_second :
-                  m2_width_q == 2'd0   ? result_8      :
-                  m2_width_q == 2'd1   ? result_16     :
-                                         result_32;
-    end
+  // Result register clock
+  wire result_clk;
+
+  vxu_clock_gate u_result_gate (
+    .clk_in      (clk),
+    .enable      (m2_valid_q),
+    .test_enable (scan_en),
+    .clk_out     (result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    result_q <= m2_second_q          ? result_second :
+                m2_width_q == 2'd0   ? result_8      :
+                m2_width_q == 2'd1   ? result_16     :
+                                       result_32;
   end
 
   assign result = result_q;
