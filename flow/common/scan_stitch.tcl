@@ -8,8 +8,12 @@
 # vertical bands as there are chains, west to east. Each chain climbs the
 # west half of its band and comes back down the east half, in rows of a few
 # microns, so that both its ends lie near the south edge where the scan pins
-# are. A chain ends at its scan output, or at the D pin of its chain-end
-# flop where the settings name one.
+# are. Within each half band the flops of one clock net, the ungated clock
+# or the output of one clock gate, follow each other, so that a chain
+# crosses from one gate's flops to another's only a few times: the tree
+# places a gate's flops apart from the rest, and every crossing is a hold
+# path for the repair. A chain ends at its scan output, or at the D pin of
+# its chain-end flop where the settings name one.
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -64,7 +68,11 @@ foreach iterm [$tie_net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      error "scan stitch: [$inst getName] has no clock net"
+    }
+    lappend flops [list $x $y $inst [$clock_net getName]]
   }
 }
 set flops [lsort -integer -index 0 $flops]
@@ -94,14 +102,40 @@ proc snake {flops descending row} {
   return $result
 }
 
+# Snake order of each clock net's flops in turn within one half band, the
+# nets taken by their mean height in the direction of the snake
+proc snake_by_clock {flops descending row} {
+  set nets {}
+  foreach flop $flops {
+    dict lappend nets [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for {net members} $nets {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $net]
+  }
+  set keyed [lsort -integer -index 0 [lsort -index 1 $keyed]]
+  if {$descending} {
+    set keyed [lreverse $keyed]
+  }
+  set result {}
+  foreach entry $keyed {
+    lappend result {*}[snake [dict get $nets [lindex $entry 1]] $descending $row]
+  }
+  return $result
+}
+
 set row [expr {round($scan_row_height * $dbu)}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last  [expr {($chain + 1) * $count / $chains - 1}]
   set band  [lrange $flops $first $last]
   set half  [expr {[llength $band] / 2}]
-  set order [concat [snake [lrange $band 0 [expr {$half - 1}]] 0 $row] \
-                    [snake [lrange $band $half end] 1 $row]]
+  set order [concat [snake_by_clock [lrange $band 0 [expr {$half - 1}]] 0 $row] \
+                    [snake_by_clock [lrange $band $half end] 1 $row]]
 
   # scan_in to the first SI, each QN to the next SI
   set previous [[lindex $chain_inputs $chain] getNet]

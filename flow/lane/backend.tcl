@@ -36,9 +36,14 @@ set clock_max_skew         40
 # ----------------------------------------------------------------------------
 
 # Flat timing of the unit reads hold inside a lane 4 to 6 ps worse than the
-# lane alone, so the lane keeps 6 ps of hold in hand.
+# lane alone, so the lane kept 6 ps of hold in hand up to release 1.3. The
+# clock gates of release 2.0 deepen the lane's tree by about 30 ps, and the
+# routed lane then read its input paths up to 5.4 ps under their reading on
+# global routes (uop_masked at +1.4 ps at FF with 6 ps here), where the
+# unbuffered ones have no cell for the flow to swap. So the lane keeps 16 ps
+# of hold in hand (record "Power at the RTL").
 set setup_margin_tree      10
-set hold_margin_tree       6
+set hold_margin_tree       16
 
 # Hold repair may also take the kit's delay cells, which give a hold path
 # its delay at less power than a chain of BUFx2: the lane's hold cells drew
