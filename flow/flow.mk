@@ -355,11 +355,20 @@ POWER_ACTIVITY_vxu  = $(BUILD)/signoff/vxu/activity/activity.tcl
 .PHONY: power-lane power-vxu power-breakdown power-breakdown-lane power-breakdown-vxu
 power-breakdown: power-breakdown-lane power-breakdown-vxu
 
-power-breakdown-%:
-	$(call require,$($*_POWER_DIR)/instances.tsv)
-	$(PYTHON) flow/common/power_breakdown.py --power $($*_POWER_DIR) \
-	  --activity $(POWER_ACTIVITY_$*) --level $* > $($*_POWER_DIR)/breakdown.rst
-	@head -12 $($*_POWER_DIR)/breakdown.rst
+# The rules are written out for each level, since make looks up no pattern
+# rule for a phony target. The same folder also gets the power of the
+# register banks that the RTL power measures name (banks.rst).
+define power_breakdown_rule
+power-breakdown-$(1):
+	$$(call require,$$($(1)_POWER_DIR)/instances.tsv)
+	$$(PYTHON) flow/common/power_breakdown.py --power $$($(1)_POWER_DIR) \
+	  --activity $$(POWER_ACTIVITY_$(1)) --level $(1) > $$($(1)_POWER_DIR)/breakdown.rst
+	$$(PYTHON) flow/common/power_banks.py --power $$($(1)_POWER_DIR) \
+	  --level $(1) > $$($(1)_POWER_DIR)/banks.rst
+	@head -12 $$($(1)_POWER_DIR)/breakdown.rst
+endef
+
+$(foreach level,lane vxu,$(eval $(call power_breakdown_rule,$(level))))
 
 lane_POWER_DIR = $(LANE_OUT)/power/$(POWER_STAGE)
 vxu_POWER_DIR  = $(VXU_OUT)/power/$(POWER_STAGE)
