@@ -37,3 +37,13 @@ workload = "test=workload,period_ns=1.0"
 [[goal]]
 figure = "period_ns"
 max = 1.0
+
+# ----------------------------------------------------------------------------
+# Power goal of release 2.0
+# ----------------------------------------------------------------------------
+# A tenth off the power that the layout owns, on the workload at 1 GHz: at
+# most 9.83 mW of non-macro power in a lane, where release 1.2 drew 10.919
+# mW of it
+[[goal]]
+figure = "power_mw"
+max = 30.20

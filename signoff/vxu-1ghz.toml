@@ -47,3 +47,13 @@ workload = "test=workload,period_ns=1.0"
 [[goal]]
 figure = "period_ns"
 max = 1.0
+
+# ----------------------------------------------------------------------------
+# Power goal of release 2.0
+# ----------------------------------------------------------------------------
+# A tenth off the power that the layout owns, on the workload at 1 GHz: at
+# most 8.52 mW of the top's own non-macro power, where release 1.2 drew
+# 9.467 mW of it, and 30.20 mW for each lane
+[[goal]]
+figure = "power_mw"
+max = 150.9
