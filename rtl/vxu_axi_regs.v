@@ -175,6 +175,20 @@ module vxu_axi_regs (
   wire [1:0] cmpl_events  = {1'b0, cmpl_early_q} + {1'b0, cmpl_event};
   wire [1:0] stall_events = {1'b0, stall_early_q} + {1'b0, stall_event};
 
+  // The events come from the dispatch end of the strip, so each counter's
+  // sums are formed from the counter alone and the events only pick one.
+  wire [31:0] cmpl_plus_one  = cmpl_count_q + 32'd1;
+  wire [31:0] cmpl_plus_two  = cmpl_count_q + 32'd2;
+  wire [31:0] stall_plus_one = stall_count_q + 32'd1;
+  wire [31:0] stall_plus_two = stall_count_q + 32'd2;
+
+  wire [31:0] cmpl_next  = cmpl_events[1]  ? cmpl_plus_two  :
+                           cmpl_events[0]  ? cmpl_plus_one  :
+                                             cmpl_count_q;
+  wire [31:0] stall_next = stall_events[1] ? stall_plus_two :
+                           stall_events[0] ? stall_plus_one :
+                                             stall_count_q;
+
   always @(posedge axi_clk) begin
     if (!reset_n_q) begin
       counting_q <= 1'b1;
@@ -191,7 +205,7 @@ module vxu_axi_regs (
     end else if (write_cmpl) begin
       cmpl_count_q <= wdata_q;
     end else if (counting_q) begin
-      cmpl_count_q <= cmpl_count_q + {30'd0, cmpl_events};
+      cmpl_count_q <= cmpl_next;
     end
   end
 
@@ -201,7 +215,7 @@ module vxu_axi_regs (
     end else if (write_stall) begin
       stall_count_q <= wdata_q;
     end else if (counting_q) begin
-      stall_count_q <= stall_count_q + {30'd0, stall_events};
+      stall_count_q <= stall_next;
     end
   end
 

@@ -70,7 +70,6 @@ module vxu_port_block (
   output        store_spare,
   output        store_push,
 
-  input         scan_en,
   input  [3:0]  scan_in,
   output [3:0]  lane_scan_in,
   input  [3:0]  lane_scan_out,
@@ -115,6 +114,10 @@ module vxu_port_block (
   reg [13:0] msk_bits_q;
   reg        std_credit_q;
 
+  // The load slice and register load every cycle and only ldw_valid_q
+  // follows the handshake, to keep ld_valid off seventy enables per lane.
+  // Between beats they load zeros, so that the lane's load-write inputs
+  // keep still while ld_data changes without a beat.
   always @(posedge clk) begin
     if (!rst_n) begin
       uop_valid_q  <= 1'b0;
@@ -122,6 +125,8 @@ module vxu_port_block (
       uop_word_q   <= 38'd0;
       uop_scalar_q <= 32'd0;
       ldw_valid_q  <= 1'b0;
+      ldw_preg_q   <= 6'd0;
+      ldw_data_q   <= 64'd0;
       msk_valid_q  <= 1'b0;
       msk_tag_q    <= 3'd0;
       msk_bits_q   <= 14'd0;
@@ -132,32 +137,12 @@ module vxu_port_block (
       uop_word_q   <= bcast_uop;
       uop_scalar_q <= bcast_scalar;
       ldw_valid_q  <= load_take;
+      ldw_preg_q   <= load_preg & {6{load_take}};
+      ldw_data_q   <= load_slice & {64{load_take}};
       msk_valid_q  <= mask_valid;
       msk_tag_q    <= mask_tag;
       msk_bits_q   <= mask_slice;
       std_credit_q <= store_pop;
-    end
-  end
-
-  // The load-write register loads only on a beat, through one gate rather
-  // than seventy enables, so the lane's load-write inputs keep still while
-  // ld_data changes without a beat.
-  wire load_clk;
-
-  vxu_clock_gate u_load_gate (
-    .clk_in      (clk),
-    .enable      (~rst_n | load_take),
-    .test_enable (scan_en),
-    .clk_out     (load_clk)
-  );
-
-  always @(posedge load_clk) begin
-    if (!rst_n) begin
-      ldw_preg_q <= 6'd0;
-      ldw_data_q <= 64'd0;
-    end else begin
-      ldw_preg_q <= load_preg;
-      ldw_data_q <= load_slice;
     end
   end
 
@@ -248,7 +233,7 @@ module vxu_port_block (
 
   reg        head_valid_q;
   reg [63:0] head_q;
-  wire [63:0] body_q [0:BODY_ENTRIES-1];
+  reg [63:0] body_q [0:BODY_ENTRIES-1];
   reg [1:0]  body_write_q;
   reg [1:0]  body_read_q;
   reg [1:0]  body_count_q;
@@ -271,59 +256,29 @@ module vxu_port_block (
   always @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
+      head_q       <= 64'd0;
     end else begin
+      if (head_refill) begin
+        head_q <= body_oldest;
+      end else if (head_free && std_valid_q) begin
+        head_q <= std_data_q;
+      end
       head_valid_q <= head_refill || std_valid_q || (head_valid_q && !store_pop);
     end
   end
 
-  // The head's clock runs with a slice from the lane or slices in the ring,
-  // so that st_ready stays off the enable.
-  wire head_clk;
+  // Ring
+  integer slot;
 
-  vxu_clock_gate u_head_gate (
-    .clk_in      (clk),
-    .enable      (~rst_n | std_valid_q | body_held),
-    .test_enable (scan_en),
-    .clk_out     (head_clk)
-  );
-
-  always @(posedge head_clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
-      head_q <= 64'd0;
-    end else if (head_refill) begin
-      head_q <= body_oldest;
-    end else if (head_free && std_valid_q) begin
-      head_q <= std_data_q;
+      for (slot = 0; slot < BODY_ENTRIES; slot = slot + 1) begin
+        body_q[slot] <= 64'd0;
+      end
+    end else if (body_push) begin
+      body_q[body_write_q] <= std_data_q;
     end
   end
-
-  // Ring, each slot behind a gate that opens with a slice from the lane
-  // while the write pointer is on it
-  genvar slot;
-
-  generate
-    for (slot = 0; slot < BODY_ENTRIES; slot = slot + 1) begin : g_body
-      wire       slot_clk;
-      reg [63:0] slice_q;
-
-      vxu_clock_gate u_slot_gate (
-        .clk_in      (clk),
-        .enable      (~rst_n | (std_valid_q & (body_write_q == slot))),
-        .test_enable (scan_en),
-        .clk_out     (slot_clk)
-      );
-
-      always @(posedge slot_clk) begin
-        if (!rst_n) begin
-          slice_q <= 64'd0;
-        end else if (body_push && (body_write_q == slot)) begin
-          slice_q <= std_data_q;
-        end
-      end
-
-      assign body_q[slot] = slice_q;
-    end
-  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
