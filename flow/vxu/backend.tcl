@@ -33,18 +33,12 @@ set register_vt_keep_partition_flops 1
 # inside their limit. Each lane's clock pin is therefore asked for 10 ps
 # more latency, about half the top's spread, which centres the top's
 # registers on the lanes' mean. A buffer in front of each pin added 34 ps
-# at SS and put them 14 to 26 ps before it. With the clock gates of release
-# 2.0 the lane's latest register lies further after its mean and the top's
-# gated flops at the late end of its sinks: with 10 ps the routed top held
-# its registers -5.0 to +40.0 ps from the lanes' mean, and with 14 ps -15.0
-# to +14.5 ps with every trunk within 165 ps. The tree does not follow the
-# offset smoothly: 13, 15 and 20 ps gave trunks of up to 181, 165.2 and
-# 179 ps (record "Power at the RTL").
+# at SS and put them 14 to 26 ps before it.
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew         20
 
-set partition_clock_offset 14
+set partition_clock_offset 10
 
 # The tree aims at the libraries' slew of 37.5 ps at the register clock
 # pins, as in the lane (flow/lane/backend.tcl).
