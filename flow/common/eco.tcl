@@ -74,6 +74,9 @@ if {[info exists partition_constraints]} {
   if {![regexp -line {^set_clock_latency -source ([\d.]+) \[get_clocks clk\]$} $text -> trunk_max]} {
     error "eco: no source latency of clk in $partition_constraints"
   }
+  if {[info exists partition_trunk_margin]} {
+    set trunk_max [expr {$trunk_max - $partition_trunk_margin}]
+  }
 }
 
 # Own sinks and the partitions' mean, as the stage summaries count them

@@ -76,6 +76,13 @@ set data_slew_max          118
 set partition_centring_flavours {L R}
 set partition_pin_spread_max   15
 
+# The clock check times the trunks on the sign-off extraction, which read
+# them 5.1 to 10.0 ps later than this stage's estimate on release 2.0's
+# first build (u_lane1 at 170.1 ps against 161.0 ps). A choice must
+# therefore leave every trunk 10 ps inside the lane set's latency here
+# (record "Power at the RTL").
+set partition_trunk_margin 10
+
 # A choice must also keep every lane pin's trunk within the source latency
 # that the lane constraints assume for it (165 ps at SS), since one lane set
 # describes all four places. In the 1 GHz grade of release 1.2 the choice
