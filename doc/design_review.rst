@@ -158,3 +158,97 @@ section 1.
 |           | because they were driven from the unit's | block (section 11).                    |                            |                        |
 |           | ports with no register in between.       |                                        |                            |                        |
 +-----------+------------------------------------------+----------------------------------------+----------------------------+------------------------+
+
+4 Review of the power plan
+==========================
+
+The plan of release 2.0 (specification, section 18) was reviewed before
+its RTL was written, by a reviewer who had no part in it and was given
+only the specification with the plan and the interface reference. The
+reviewer worked these cases through the plan: a gated register read in
+the first cycle after each reset and after scan shift, the new enables at
+the 1 GHz period, the new gates in the clock paths of the registers that
+face lane ports and of the top's registers, a control output unknown after
+reset, the scan shift through every chain, the second pass of a 32-bit
+multiply, back-to-back stores, a mask broadcast after reset and a
+multiply right after an add. The faults found are listed below, with the
+fix made to the plan and, where the builds changed the measure again, what
+the release holds. The status is that of the release build of release 2.0
+(record "Release 2.0").
+
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| item     | failing case                             | severity | fix                                    | covered by                 | status                   |
++==========+==========================================+==========+========================================+============================+==========================+
+| PR-1     | At 1 GHz the load data interface leaves  | high     | The gate stays only if its enable      | top sign-off and flat      | closed: the registers    |
+|          | 412 ps inside the unit, and P6's enable  |          | meets setup at SS with at least 15 ps  | timing, both grades        | take the AND; setup and  |
+|          | runs from ld_valid through ld_ready to   |          | after the tree in both grades;         |                            | hold met in both grades' |
+|          | four gates under lanes up to 290 um      |          | otherwise ld_preg and ld_data are      |                            | sign-off                 |
+|          | apart, whose clocks arrive ahead of      |          | ANDed with the beat taken in front of  |                            |                          |
+|          | their flops. The plan gave no slack for  |          | the registers. The gate was built, and |                            |                          |
+|          | it, and the hold of ld_data into the     |          | it was dropped for the top's tree      |                            |                          |
+|          | gated registers at FF was already the    |          | (PR-7), so the registers take the AND  |                            |                          |
+|          | top's closest.                           |          | (section 18.1, P6).                    |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| PR-2     | P7's enable included a refill of the     | high     | The enable became a slice from the     | RTL of the release         | closed: no FIFO gate in  |
+|          | head from the ring, which takes          |          | lane's register, slices held in the    |                            | the release              |
+|          | st_ready, an input with 412 ps inside    |          | ring, or reset, all of them registers, |                            |                          |
+|          | the unit at 1 GHz, while the plan said   |          | with the refill multiplexer behind the |                            |                          |
+|          | that every enable but P6's came from     |          | gate. The FIFO gates were then dropped |                            |                          |
+|          | registers.                               |          | for the top's tree (PR-7, section      |                            |                          |
+|          |                                          |          | 18.1).                                 |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| PR-3     | P4 gates the lane's std_data flops,      | medium   | Section 18.2 named both banks. Gated,  | top sign-off and per-      | closed: no store data    |
+|          | which face a lane port, but the plan     |          | the lane's std_data flops came 6 ps    | instance budget table,     | gate in the release      |
+|          | said that only P6 gated registers facing |          | after the lane's mean arrival and the  | both grades                |                          |
+|          | a lane port, so the store output budgets |          | top's setup on std_data fell to +5.5   |                            |                          |
+|          | (225 ps and -60 ps) were not to be       |          | ps, so P4 was dropped (section 18.1).  |                            |                          |
+|          | judged again.                            |          |                                        |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| PR-4     | The M1 to M3 ride-along registers have   | medium   | None needed: release 1.3 already loads | four-state simulation of   | closed: four-state       |
+|          | no reset. If they loaded every cycle in  |          | them only on a multiply, through a     | RTL and netlists           | simulation passes on the |
+|          | release 1.3 and only on a multiply after |          | multiplexer in front of the data pin,  |                            | RTL and on the netlists  |
+|          | P2, they would stay unknown on an add-   |          | and P2 keeps that condition as the     |                            | of both grades           |
+|          | only run and could make done_valid       |          | gate's enable. Section 18.1 now says   |                            |                          |
+|          | unknown in the four-state simulation.    |          | that every gate keeps release 1.3's    |                            |                          |
+|          |                                          |          | load condition.                        |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| PR-5     | The enables of P2 were not defined for   | medium   | Section 18.1 gives each enable as      | +test=random,              | closed: bench and        |
+|          | the second pass of a 32-bit multiply.    |          | release 1.3's condition: the byte      | +test=queue_fill and the   | equivalence pass at both |
+|          | With a one-cycle M2 valid the products   |          | products load on valid or second pass, | multiply runs of the       | levels in both grades    |
+|          | of the first pass would be lost.         |          | the product sum on M2 valid in both    | bench; equivalence of each |                          |
+|          |                                          |          | passes, the ride-along registers on    | netlist                    |                          |
+|          |                                          |          | their stage's multiply.                |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| PR-6     | The plan held no savings, and those of   | medium   | Section 18.1 gives estimates from      | record "Power at the RTL"  | closed: measured in      |
+|          | P1, P5 and the lanes' share of P6 cannot |          | release 1.3's final layouts and says   |                            | record "Power at the     |
+|          | be read from release 1.3's activity. P5  |          | how each was made. The record of the   |                            | RTL"                     |
+|          | saves only the multiply queue's half on  |          | revision gives the measured figures on |                            |                          |
+|          | the workload.                            |          | its own activity.                      |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| PR-7     | About 1,600 of the top's flops move      | low      | Section 18.2 names the gated flops of  | clock check, both grades   | closed: clock check      |
+|          | behind P6, P7 and P8, and the window of  |          | both levels. In the builds, the port   |                            | passes in both grades    |
+|          | 20 ps around the lanes' mean had 7.0 ps  |          | blocks' gated flops ran deep and put a |                            |                          |
+|          | left at SS, but only P6's flops were     |          | trunk over 165 ps or the window over   |                            |                          |
+|          | named for it.                            |          | 20 ps in seven of eight builds at 900  |                            |                          |
+|          |                                          |          | MHz and all three at 1 GHz, so the top |                            |                          |
+|          |                                          |          | keeps the gates of the mask unit alone |                            |                          |
+|          |                                          |          | (296 flops).                           |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| PR-8     | The plan called the workload adds alone, | low      | Section 18.1 gives the workload's mix: | none needed                | closed                   |
+|          | yet quoted load beats and store slices   |          | eight LOADs, 4,556 adds, 16 STOREs.    |                            |                          |
+|          | for the enable duties.                   |          |                                        |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+| PR-9     | P1 and P5 add a gate to data paths, and  | low      | The record of the revision gives the   | sign-off timing, both      | closed: record "Power at |
+|          | the plan gave only a 900 MHz lane        |          | worst setup path of each level and     | grades                     | the RTL", section 5      |
+|          | figure.                                  |          | grade before and after.                |                            |                          |
++----------+------------------------------------------+----------+----------------------------------------+----------------------------+--------------------------+
+
+The cases that held were these: the first cycle after each reset and
+after scan shift, since every gated register with a reset value has the
+reset in its enable and the others are read only after a valid load; the
+lane's insertion, skew and trunk, since no gate lies on a trunk; the scan
+shift, since every gate takes ``scan_en`` on its test enable and no flop is
+added; the second pass of a 32-bit multiply under P1, since it takes its
+bytes from the hold register; back-to-back stores; a mask broadcast after
+reset; and a multiply right after an add under P5, since the scoreboards
+and the reorder read the word ahead of the AND.

@@ -998,17 +998,21 @@ that leave every trunk within it, and the clock check judges each trunk
 against the latency that ``constraints/lane_func.sdc`` states, beside the
 250 ps budget. In the 1 GHz grade of release 1.2 the trunk to
 ``u_lane2/clk`` had reached 166.7 ps, and the check fails on that layout
-(record "Power recovery", section 6).
+(record "Power recovery", section 6). From release 2.0 on, the ECO stage
+keeps every trunk 10 ps inside that latency by its own estimate, because
+the sign-off extraction read the trunks of release 2.0's first build 5.1
+to 10.0 ps later than the stage did (record "Power at the RTL").
 
 16 Speed grades
 ===============
 
-The unit is built in two speed grades from the same frozen RTL (commit
-a1b0e55), listed below. The 1 GHz grade is a new implementation of the
-released design, not a derivative: each level is synthesized for the
-grade's period and taken through the same floorplan, outline, macro
-placement, pin order, power grid, scan architecture and scripts, and each
-netlist is proved equal to the RTL.
+The unit is built in two speed grades from the same frozen RTL, listed
+below: up to release 1.3 the RTL frozen at commit a1b0e55, and from release
+2.0 on the RTL of section 18, frozen at commit cde6212. The 1 GHz grade is
+a new implementation of the released design, not a derivative: each level
+is synthesized for the grade's period and taken through the same
+floorplan, outline, macro placement, pin order, power grid, scan
+architecture and scripts, and each netlist is proved equal to the RTL.
 
 ==============  =========  ===========  =======  ==========================  ==========================
 grade           ``clk``    ``axi_clk``  shift    build                       sign-off configurations
@@ -1081,3 +1085,135 @@ port blocks' clock against the register that the port delays count from
 by up to 13 ps after global routing, so the repair's own margin did not
 reach sign-off on these paths.
 
+18 Power at the RTL
+===================
+
+18.1 Measures
+-------------
+
+Release 2.0 takes power off both levels in the RTL, at the causes that the
+record "Power breakdown" finds in release 1.2 and that the record "Power
+recovery" (section 5) leaves to the RTL: the clock pins of the flops that
+run every cycle, the data pins of the gated queue and load buffer entries,
+and the multiplier, which follows the pipe's operands on every operation.
+Function, ports, latencies, throughput, pipeline stages, memories and the
+sizing parameter do not change. The RTL of release 2.0 is frozen at commit
+cde6212.
+
+Every new gate is an instance of the clock gate wrapper, with ``scan_en``
+on its test enable like the gates of release 1.0, so every gated flop is
+clocked in scan shift. A gate's enable is exactly the condition on which
+release 1.3 loaded the register through a multiplexer in front of its data
+pin, or a superset of it under which the multiplexer stays, so every gated
+register holds the value that it held in release 1.3 on every cycle. A
+gated register with a reset value has the reset in its gate's enable.
+
+The power goals are judged on the workload run of the bench: eight LOADs,
+then 4,556 independent adds at one micro-op a cycle into every lane, all
+of them to the ALU queue, then 16 STOREs. Between load beats the bench
+drives a new random word on ``ld_data`` in every cycle.
+
+The measures of the release are listed below. The saving of each is the
+estimate of the plan at 900 MHz, from the flow's own power of release
+1.3's final layouts on the workload's activity (``make power-lane``,
+``make power-vxu`` and ``flow/common/power_banks.py``), as explained after
+the table. The measured figures are in record "Power at the RTL".
+
+==  ==========================  ======================================  =============================================  ===========  ==============================
+id  measure                     line of the breakdown                   where it acts                                  saving (mW)  cost
+==  ==========================  ======================================  =============================================  ===========  ==============================
+P1  multiplier operand          lane unit "multiplier": 4,003 cells,    ``vxu_mul``: both operands ANDed with the      1.2          128 AND2, one gate on the EX
+    isolation                   1.624 mW; it follows the operands of    multiply's valid in front of the byte                       to M1 path
+                                every micro-op                          multipliers. The second pass of a 32-bit
+                                                                        multiply takes its bytes from the hold
+                                                                        register as before.
+P2  multiply register gates     lane "flops": 4.532 mW, 2,856 flops     ``vxu_mul``: byte products and hold register   0.65         5 gates
+                                running every cycle; these banks load   behind one gate (valid or second pass), the
+                                only during a multiply                  product sum behind one (M2 valid, in both
+                                                                        passes); ``vxu_lane_pipe``: the M1, M2 and
+                                                                        M3 ride-along registers, each behind one
+                                                                        (EX multiply, M1 valid, M2 valid of a
+                                                                        32-bit multiply)
+P3  lane mask slice gate        as P2; the eight 14-bit mask slices     ``vxu_lane_pipe``: 112 flops behind one gate   0.12         1 gate
+                                load only on a mask broadcast           (mask valid or reset)
+P5  queue write bus split       lane "select and queues": 2.885 mW;     ``vxu_lane_select``: the allocation word       0.3          about 180 AND2, one gate on
+                                the broadcasts into all 40 entries      reaches each queue's 20 entries through an                  the port register to entry
+                                are the lane's nets of most switching   AND with that queue's bit, so the entries of                data path, outside the wakeup
+                                power (37 to 44 loads each)             the queue not written keep still                            and select loop
+P6  top load-write register     top "port blocks": 4.026 mW; bus        ``vxu_port_block``: ``ldw_preg_q`` and         0.4 top,     70 AND2 a block, one gate on
+    isolation                   "256-bit load data into the four        ``ldw_data_q`` (70 flops a block) load zeros   0.15 a lane  the load data path
+                                lanes"; the lanes' load-write           between beats (the slice ANDed with the beat
+                                registers and load buffer entries       taken), so that the lanes' load-write inputs
+                                                                        change only with a beat
+P8  top mask unit gates         top "mask unit": 1,347 cells, 0.410     ``vxu_mask_unit``: each of the eight 32-bit    0.32         9 gates
+                                mW, nearly all internal                 mask registers behind one gate (a hit for its
+                                                                        tag in the input register, or reset), the
+                                                                        input width and bits registers (40 flops)
+                                                                        behind one (a compare from any lane, or
+                                                                        reset)
+==  ==========================  ======================================  =============================================  ===========  ==============================
+
+The internal power of the flops that a gate stops comes from the same
+tables, bank by bank (``power_banks.py``): 1.09 uW a flop whose data pin
+keeps still, and 1.69 uW for the top's load-write registers, whose data
+pins follow ``ld_data``. P1 is the multiplier's power less its flops
+(1.610 less 0.384 mW). P5 is half the internal power of the queue entry
+fields (0.586 mW), since on the workload only the multiply queue keeps
+still. P6 in the top is the load-write registers' data pin share (0.6 uW a
+flop) and the load data bus into the lanes (0.27 mW in release 1.2), and
+in a lane the lane's load-write registers' and load buffer entries' data
+pin power. The clock tree's share and the gates' own power are left out.
+The sum is about 2.4 mW a lane and 0.7 mW in the top, where
+the goals ask for 0.61 and 0.40 mW at 900 MHz.
+
+Candidates that were not taken are listed below, with the reason for each.
+
+- The pipe's R2 and EX stage registers and the lane's micro-op port
+  registers load on every valid micro-op, and the workload has one in every
+  cycle, so a gate would stop nothing on it.
+- The lane's load-write and mask port registers keep still between load
+  beats with P6, so they draw their 87 clock pins a lane alone, about 0.09
+  mW a lane, and a gate would take its enable straight from a lane input.
+- The lane's store data register (P4 of the plan, 64 flops, about 0.07
+  mW): behind a gate its flops came 6 ps after the lane's mean arrival
+  instead of 5 ps before it, and the top's setup on ``std_data`` into the
+  port blocks fell to +5.5 ps, under the release's +15 ps.
+- The store FIFO of each port block (P7 of the plan, 256 flops a block,
+  1.11 mW) and the load-write registers behind a gate (P6 as planned): the
+  port blocks' gated flops spread across each lane's width, their subtrees
+  ran deep, and the top's tree then put a lane trunk over the 165 ps that
+  the lane constraints assume, or the top's registers outside their window
+  of 20 ps, in seven of eight builds at 900 MHz and in all three at 1 GHz.
+  Without them, release 1.3's tree settings met both in both grades.
+- The top's store data registers from the lanes (64 flops a block) keep
+  still between stores, because each lane's ``std_data`` holds its value,
+  and a gate there would take its enable from the lane's ``std_valid``
+  output, whose flat setup slack was as low as +52.2 ps at 900 MHz in
+  release 1.3, less the gate's earlier clock.
+- The dispatch buffer's write registers and read-ahead entries load on
+  every accepted micro-op, one a cycle on the workload.
+
+18.2 Timing of the measures
+---------------------------
+
+P1, P5 and P6 each add one gate to a data path: the EX to M1 byte
+products, the port register to the queue entries' fields, and the load
+data into the port blocks, where the beat taken reaches 280 AND gates
+within the load data budget of section 12.1 (523 ps inside the unit at
+900 MHz, 412 ps at 1 GHz). A gate's clock arrives ahead of its flops' by
+the gate's delay and the subtree behind it, which its enable path loses;
+the enables of P2, P3 and P8 come from registers of the same clock.
+
+No gate lies on the trunk to a lane's clock pin, but the lane's tree,
+which the gates deepen by about 15 ps, sets the latency that the top's tree
+builds against, so each trunk is judged against the 165 ps of source
+latency that the lane constraints assume. No gated bank faces a lane port.
+The mask unit's 296 gated flops count in the top registers' window of 20
+ps around the lanes' mean arrival, and the lane's flops behind P2 and P3
+in its insertion of 320 ps and skew of 80 ps.
+
+The AXI4-Lite counters take their events from the dispatch end of the
+strip, 365 um from the AXI4-Lite registers, in one ``clk`` cycle. Each
+counter forms its +1 and +2 sums from its own value, and the events only
+select one, so that the path from the far end passes a multiplexer
+rather than the counter's carry chain. The sums are those of release 1.3.
