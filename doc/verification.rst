@@ -332,6 +332,13 @@ reset of ``r2_cmp_q`` lost                    the register clears within two cyc
                                               polarity given with the stitched netlist
 ============================================  ==============================================
 
+The draws of release 2.0's RTL leave these survivors and one more: the
+reset term of the lane's mask slice gate inverted. It keeps the slices
+from taking their reset value of all ones, and no run of the bench issues
+a masked micro-op on a mask register that no compare has written since the
+last reset, so it survives. It is listed as a weakness of the bench, which
+stays locked (record "Power at the RTL", section 7).
+
 Write data taken without ``axi_wready`` survived the second whole sign-off
 runs. The axi run now offers the next write's data while a write is held
 (section 5) and catches it.

@@ -122,3 +122,32 @@ release_6_lane,2026-12-22,lane,signoff run --release lane (clean checkout of 1a9
 release_6_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 1a9dd01),69.8,0.0,10.4,0,0,2432.9,19.8,SIGNOFF FAIL on the listed die area and power goals and the lane's verdict (levels); record check passed; release 1.3
 release_6_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 1a9dd01),42.6,0.0,7.3,0,0,5050.5,54.5,SIGNOFF PASS; record check passed; release 1.3
 release_6_1ghz_vxu,2026-12-22,vxu,signoff run --release vxu-1ghz (clean checkout of 1a9dd01),5.9,0.0,12.0,0,0,2492.5,20.0,SIGNOFF FAIL on the listed die area goal alone; record check passed; release 1.3
+base_13_lane,2026-12-22,lane,make signoff (commit e680e57; release 1.3's design) for the flow's power of each stage,47.8,0.0,12.2,0,0,4981.0,54.1,before figures of record "Power at the RTL": flow power placed 8.211 / after tree 9.722 / final 9.502 mW non-macro; sign-off 28.16 mW as clean_8
+base_13_vxu,2026-12-22,vxu,make signoff (commit e680e57; release 1.3's design) for the flow's power of each stage,69.8,0.0,10.4,0,0,2432.9,19.8,before figures of record "Power at the RTL": flow power final 8.171 mW non-macro; sign-off 140.61 mW as clean_8
+rtl_lane_1,2026-12-22,lane,final (RTL 2.0 first draft with the store data gate),39.8,0.0,1.4,0,not run,4963.4,53.5,insertion 229.9 to 260.9 ps (release 1.3: 204.9 to 226.2); input hold at FF +1.4 ps on uop_masked; sign-off power of this netlist 25.431 mW (--only power)
+rtl_lane_2,2026-12-22,lane,final (rtl_lane_1 with input hold swaps at 20 ps),39.8,0.0,1.4,0,not run,,,28 input buffers swapped on global routes; the worst input paths have no buffer; not kept
+rtl_lane_3,2026-12-22,lane,final (rtl_lane_1 with 16 ps hold margin),46.7,0.0,10.7,0,not run,,,kept: input hold at FF +10.7 ps; 32145 cells
+rtl_lane_4,2026-12-22,lane,final (scan chains by clock net),38.3,0.0,16.4,0,not run,,,kept: 28780 cells; insertion to 256.8 ps and skew 36.8 ps at SS
+rtl_lane_5,2026-12-22,lane,final (store data gate dropped),44.9,0.0,16.2,0,not run,,,kept: insertion to 240.3 ps and skew 22.5 ps at SS; the lane of release 2.0
+rtl_lane_6,2026-12-22,lane,final (rtl_lane_5 with the tree's skew bound at 20 ps),49.7,0.0,16.3,0,not run,,,insertion to 244.3 ps and skew 18.9 ps; the top on it spread its registers -24.7 to +25.9 ps; not kept
+rtl_signoff_lane,2026-12-22,lane,make signoff (rtl_lane_5),56.3,0.0,16.1,0,0,4890.5,56.5,lane 25.564 mW; SIGNOFF FAIL on the pending power row (goal met) and the record alone
+rtl_vxu_1,2026-12-22,vxu,repair (RTL 2.0 first draft: store FIFO and mask registers behind one gate each),,,,,,,,trunks 184 to 188 ps at the tree; detailed placement 384 sites short in the port block regions
+rtl_vxu_2,2026-12-22,vxu,repair (gates of at most 64 flops),,,,,,,,trunks 156 to 161 ps; 1832 hold endpoints after the tree (over 1000 scan inputs across gates); 76 sites short
+rtl_vxu_3,2026-12-22,vxu,final (scan chains by clock net; lane pin offset 10 ps),6.4,0.0,10.4,0,not run,2565.9,,trunks 145.3 to 151.1 ps; top registers -5.0 to +40.0 ps from the lanes' mean; not kept
+rtl_vxu_4,2026-12-22,vxu,final (lane pin offset 20 ps; store data gate),5.5,0.0,-1.8,0,not run,,,trunks 154.6 to 160.2 ps; window -10.0 to +23.1 ps; lane std_data paths +5.5 ps; not kept
+rtl_vxu_5,2026-12-22,vxu,ECO (offset 20 ps; store data gate dropped),-4.4,,,0,not run,,,routed trunks 164.1 to 170.8 ps; no leaf flavours within 165 ps
+rtl_vxu_6,2026-12-22,vxu,ECO (offset 15 ps),25.3,,,0,not run,,,routed trunks 155.1 to 165.2 ps; window -13.7 to +12.7 ps; no leaf flavours within 165 ps
+rtl_vxu_7,2026-12-22,vxu,ECO (offset 13 ps),22.5,,,0,not run,,,routed trunks 174.2 to 181.1 ps
+rtl_vxu_8,2026-12-22,vxu,final (offset 14 ps),2.6,0.0,8.2,0,not run,,,trunks 146.6 to 152.6 ps; window -15.0 to +14.5 ps; not kept once the counters changed
+rtl_vxu_9,2026-12-22,vxu,final (offset 14 ps; store FIFO back to ungated; on rtl_lane_6),5.3,0.0,10.1,0,not run,,,skew 52.3 ps; window -24.7 to +25.9 ps
+rtl_vxu_10,2026-12-22,vxu,ECO (offset 14 ps; AXI4-Lite counters pick their sums),22.4,,,0,not run,,,routed trunks 154.8 to 177.4 ps
+rtl_vxu_11,2026-12-22,vxu,final (top gates of the mask unit alone; load-write registers isolated; offset 10 ps),15.8,0.0,30.7,0,not run,,,trunks 153.2 to 164.1 ps; window -10.3 to +10.2 ps; the top of release 2.0
+rtl_1ghz_vxu_1,2026-12-22,vxu,ECO (1 GHz; all top gates; offset 14 ps),-100.1,,,0,not run,,,routed trunks 177.9 to 182.5 ps; window to +26.3 ps; AXI4-Lite stall counter -100.1 ps
+rtl_1ghz_vxu_2,2026-12-22,vxu,routed (1 GHz; offset 10 ps),-113.6,,,0,not run,,,trunks 153.3 to 159.7 ps; window to +28.7 ps; stall counter after a ripple of 20 gates
+rtl_1ghz_vxu_3,2026-12-22,vxu,ECO (1 GHz; counters pick their sums),-3.2,,,0,not run,,,routed trunks 175.1 to 189.0 ps; window to +38.6 ps; the stall counter path met
+rtl_1ghz_vxu_4,2026-12-22,vxu,final (1 GHz; the top of release 2.0),26.3,0.0,30.6,0,not run,,,trunks 145.6 to 160.4 ps; window -11.4 to +9.3 ps
+clean_9_lane,2026-12-22,lane,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 4f8ef50),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; 25.564 mW (own 6.809); release 2.0
+clean_9_vxu,2026-12-22,vxu,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 4f8ef50),67.3,0.0,10.3,0,0,2454.1,20.0,SIGNOFF OPEN on the listed die area goal alone; 129.25 mW (top's own 7.004); flat setup +55.4 and hold +10.3 ps; budgets 272 of 272 (worst +17.4 ps); clock check fails the top registers' window at +20.0 ps (listed); release 2.0
+clean_9_1ghz_lane,2026-12-22,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 4f8ef50),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; 28.084 mW (own 7.702); release 2.0
+clean_9_1ghz_vxu,2026-12-22,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 4f8ef50),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF OPEN on the listed die area goal alone; 141.64 mW (top's own 7.721); flat setup +26.6 and hold +11.6 ps; budgets 272 of 272 (worst +15.7 ps); own checks pass but top utilization; release 2.0
+rtl_release_0,2026-12-22,vxu,make signoff (clean checkout of 56353e5),67.3,0.0,10.3,0,0,2454.1,20.0,first release build of RTL 2.0: lane SIGNOFF PASS, top OPEN on die area; clock check read three trunks at 166.4 to 170.1 ps where the ECO stage had kept them within 165 ps; superseded by 4f8ef50
