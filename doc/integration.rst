@@ -21,6 +21,18 @@ interface reference. Most figures come from a clean build of commit
 is the lane of release 1.0 (commit 5d0c9d5), unchanged; the top was rebuilt
 against the lane's port budgets after it.
 
+Release 2.0 (commit 4f8ef50) changes the RTL of both levels to save power:
+clock gates on registers that hold a value only during a multiply, a
+compare or a mask broadcast, operand isolation in front of the
+multiplier, a split of the lanes' queue write bus and load-write
+registers that keep still between beats (Shendi-VXU specification,
+section 18). The ports, their timing budgets and their behaviour did not
+change, and the outline, pins, supplies and scan ports are those of
+release 1.3. Its hand-off views replace release 1.3's; the figures below
+that name release 2.0 come from its clean build (record "Release 2.0").
+The unit draws 129.3 mW on the workload at 900 MHz, where release 1.3
+drew 140.6 mW.
+
 2 Placement and power
 =====================
 
@@ -90,11 +102,12 @@ clock arrives nearest the mean arrival at the registers of the unit, and
 the front end and the load-store unit must be clocked at that insertion.
 The specification gives no fixed figure for it, only the budgets of the
 Shendi-VXU specification, section 15, which limit the insertion from the
-port to any sink to 590 ps at SS. On the layouts of release 1.3 (commit
-1a9dd01) the project's clock check found the mean arrival of the lanes at
-358.8 ps and the top's own sinks at 345.9 to 375.7 ps after the port at SS
-(211.4 ps and 198.8 to 222.5 ps at FF). The latest sink, 375.7 ps at SS,
-is the measured insertion.
+port to any sink to 590 ps at SS. On the layouts of release 2.0 (commit
+4f8ef50) the project's clock check found the mean arrival of the lanes at
+371.2 ps and the top's own sinks at 366.3 to 391.2 ps after the port at SS.
+The latest sink, 391.3 ps at SS, is the measured insertion. The clock
+gates of release 2.0 deepen each lane's tree, so both figures lie about 12
+to 16 ps later than release 1.3's (358.8 and 375.7 ps).
 
 The AXI4-Lite clock of 450 MHz is divided from the core clock outside the
 unit. The chip gives its phase on ``aclken``, high in each core cycle that
@@ -179,12 +192,12 @@ may change from the reference edge on and outputs do not change before it.
 The AXI4-Lite ports count from ``axi_clk``, and in shift each port has 4 ns
 of the 10 ns period.
 
-The sign-off of the top of release 1.3, with the lanes timed by their
-views, met setup at SS with +69.8 ps and hold at FF with +10.4 ps. Flat
+The sign-off of the top of release 2.0, with the lanes timed by their
+views, met setup at SS with +67.3 ps and hold at FF with +10.3 ps. Flat
 timing of the same layouts, with the extracted wires of all four lanes, met
-setup at SS with +46.4 ps and hold at FF with +9.2 ps (func) and +10.4 ps
-(shift), and every lane port in every instance held to the lane's port
-budgets (272 of 272 entries, worst +14.0 ps; record "Release 1.3").
+setup at SS with +55.4 ps and hold at FF with +10.3 ps in both modes, and
+every lane port in every instance held to the lane's port budgets (272 of
+272 entries, worst +17.4 ps; record "Release 2.0").
 
 Hold on the paths from the inputs is met with a margin of its own: the
 routed tree moves the port blocks' clock against the register that the
@@ -257,46 +270,46 @@ section 8).
 
 The power figures rest on the same macros. The limits give each 64x64 macro
 1.4 mW and each 128x64 macro 1.8 mW at 900 MHz, and the IR runs saw about
-6.9 mA a macro. The run of the top of release 1.3 counts each lane at the
-28.16 mW of the lane run, 140.6 mW for the unit on the workload run. The
-worst drops, 0.776% in the lane and 1.486% in the top (record "Release
-1.3"), are therefore estimates, with ideal supplies on the supply pins of
+6.9 mA a macro. The run of the top of release 2.0 counts each lane at the
+25.56 mW of the lane run, 129.3 mW for the unit on the workload run. The
+worst drops, 0.774% in the lane and 1.059% in the top (record "Release
+2.0"), are therefore estimates, with ideal supplies on the supply pins of
 each level. No bump map was given, and neither the drop with feeds at bumps
 nor the current density was measured (record "Static IR drop of the top and
 the lane").
 
 The flow of the top takes the lanes' trees from their views. Its estimate
 of the top's own sinks against the lanes' mean, which the clock centring
-stage of the flow uses, read -10.3 to +9.6 ps at SS, where the clock check,
-with the extracted lane trees, finds -9.1 to +13.0 ps against the 20 ps
-limit.
+stage of the flow uses, read -3.1 to +17.5 ps at SS in release 2.0, where
+the clock check, with the extracted trees, finds -4.9 to +20.0 ps against
+the 20 ps limit, and it read the lane trunks 5 to 10 ps earlier than the
+check.
 
 9 Open items
 ============
 
 The pending list of the sign-off (``signoff/pending``) holds the rows
-listed below as of release 1.3.
+listed below as of release 2.0.
 
 ===============================  ====================================  ==============
 row                              figure                                goal
 ===============================  ====================================  ==============
-``top-utilization``              19.8% of the strip, placed top        52%
-                                 (20.0% in the 1 GHz grade)
+``top-utilization``              20.0% of the strip, placed top        52%
 ``vxu:goals:die_area_um2``       61,013 um2, die 156.06 um tall        52,300 um2
 ``vxu-1ghz:goals:die_area_um2``  the same, in the 1 GHz grade          52,300 um2
-``lane:goals:power_mw``          28.16 mW a lane at 900 MHz            27.55 mW
-``vxu:goals:power_mw``           140.61 mW for the unit at 900 MHz     137.8 mW
+``top-register-window``          top registers -4.9 to +20.0 ps from   within 20 ps
+                                 the lanes' mean at 900 MHz
 ===============================  ====================================  ==============
 
-The power goals are those of release 1.3 (record "Power recovery"). The
-row ``top-hold-margin`` of release 1.3's first build (the top's hold at FF
-+6.0 ps against release 1.2's +8.3 ps) was closed at commit 1a9dd01
-(record "Top hold margin on the input ports"). The first three rows follow from the upright dispatch buffer
-macros, which set the strip at 38.07 um, after three attempts to turn them
-failed on their M4 pin row. The
-row ``lane-port-budgets`` of release 1.0 (3 of 272 entries negative) was
-closed at commit 7256b2a, when the top's flow began to time its side of the
-lane ports against the lane budgets.
+The power goals of release 1.3 are met by release 2.0, and their rows are
+gone (record "Power at the RTL"). The first three rows follow from the
+upright dispatch buffer macros, which set the strip at 38.07 um, after
+three attempts to turn them failed on their M4 pin row. The last is a
+miss on the limit of the project's clock check in the 900 MHz grade: the
+top's latest registers arrive 20.0 ps after the lanes' mean. The row
+``lane-port-budgets`` of release 1.0 (3 of 272 entries negative) was
+closed at commit 7256b2a, when the top's flow began to time its side of
+the lane ports against the lane budgets.
 
 10 The 1 GHz grade
 ==================
@@ -313,11 +326,11 @@ item                               900 MHz release         1 GHz grade
 ``clk`` and ``axi_clk``            1,111 and 2,222 ps      1,000 and 2,000 ps
 reset assertion to the             1,111 and 2,222 ps      1,000 and 2,000 ps
 synchronizers, from the pin
-lanes' mean clock arrival, SS      358.8 ps                357.6 ps
-top's own sinks from the mean, SS  -12.9 to +16.9 ps       -14.2 to +13.1 ps
-latest sink, SS                    375.7 ps                373.7 ps
-unit power on the workload         140.6 mW                154.6 mW
-worst static drop, lane and top    0.776% and 1.486%       0.843% and 1.535%
+lanes' mean clock arrival, SS      371.2 ps                360.4 ps
+top's own sinks from the mean, SS  -4.9 to +20.0 ps        -9.4 to +10.9 ps
+latest sink, SS                    391.3 ps                377.1 ps
+unit power on the workload         129.3 mW                141.6 mW
+worst static drop, lane and top    0.774% and 1.059%       0.843% and 1.154%
 =================================  ======================  ======================
 
 The constraint files are the same files for both grades. They take the
@@ -327,7 +340,7 @@ with ``VXU_GRADE=1ghz`` for the 1 GHz grade, and with the variable unset or
 outside delays of the unit's ports are the same in both grades, in ps, so
 the front end and the load-store unit keep the same share of a shorter
 cycle. The figures of both grades come from the sign-off runs and the
-clock check of the clean build of release 1.3 (record "Release 1.3"); the
+clock check of the clean build of release 2.0 (record "Release 2.0"); the
 grade's power and drop rest on the macros' locked power at 900 MHz, and
 with that power scaled to 1 GHz release 1.2's drop was estimated at about
 0.87% in the lane and 1.54% in the top.
