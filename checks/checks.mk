@@ -404,8 +404,7 @@ OWN_CHECKS := \
   check-ir:$(CHECK_LANE_REPORT),$(CHECK_VXU_REPORT) \
   check-mask-netlist:$(CHECK_LANE_NETLIST),$(CHECK_MASK_NETLIST)
 
-OWN_LISTED := check-floorplan-vxu:top-utilization:FLOW-CHECK?miss::utilization \
-              check-clock-vxu:top-register-window:CLOCK?FAIL::own?sinks,?spread?from?mean
+OWN_LISTED := check-floorplan-vxu:top-utilization:FLOW-CHECK?miss::utilization
 
 own-checks:
 	@checks/own_checks.sh "$(OWN_CHECKS)" "$(OWN_LISTED)" $(CHECKS) "$(MAKE)"

@@ -9,8 +9,9 @@ OPENROAD     ?= openroad
 LANE_OUT     := $(BUILD)/lane
 VXU_OUT      := $(BUILD)/vxu
 FLOW_COMMON  := $(addprefix flow/common/,checks.tcl reports.tcl scan_stitch.tcl scan_swap.tcl \
-                  setup.tcl tap.tcl)
-ROUTE_COMMON := $(addprefix flow/common/,clock_sinks.tcl corners.tcl register_vt.tcl stage_report.tcl) \
+                  setup.tcl tap.tcl vts.tcl)
+ROUTE_COMMON := $(addprefix flow/common/,clock_sinks.tcl corners.tcl register_vt.tcl stage_report.tcl \
+                  vts.tcl) \
                 tools/flow_hook.tcl
 SDC_SOURCED  := /opt/signoff/sdc.tcl
 KLAYOUT      ?= klayout

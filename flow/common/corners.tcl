@@ -18,9 +18,11 @@ if {![info exists corners]} {
 }
 define_corners {*}$corners
 
+source $::env(FLOW_DIR)/common/vts.tcl
+set vts [timing_vts]
 foreach corner $corners {
   set corner_code [dict get {slow SS typ TT fast FF} $corner]
-  foreach vt $::env(FLOW_VTS) {
+  foreach vt $vts {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_2*.lib*]]
       read_liberty -corner $corner [lindex $files 0]

@@ -9,6 +9,10 @@ set stage_db $::env(FLOW_OUT)/routed.odb
 set spef $::env(FLOW_OUT)/routed.spef
 set clock_tree_built 1
 set corners {slow fast}
+# The own sinks' centring below may take a faster threshold than the flow's.
+if {[info exists own_centring_flavour]} {
+  set timing_extra_vts [dict get {L LVT R RVT SL SLVT} $own_centring_flavour]
+}
 source $::env(FLOW_DIR)/common/corners.tcl
 
 source $::env(FLOW_DIR)/common/clock_sinks.tcl
@@ -146,6 +150,120 @@ if {[llength $leaves] > 0} {
   lappend eco_lines [format "%-30s %+7.1f to %+7.1f ps" "own sinks from mean, after" $low $high]
   lappend eco_lines [format "%-30s %7.1f ps" "partition pin spread, after" $spread]
   lappend eco_lines [format "%-30s %7.1f ps (at most %.1f)" "latest partition trunk, after" $trunk $trunk_max]
+}
+
+# ----------------------------------------------------------------------------
+# Own sinks' clock centring
+# ----------------------------------------------------------------------------
+
+# The partition pins can come no later than their trunk limit allows, so
+# where the level's own sinks still lie late of the partitions' mean, the
+# own tree is made earlier instead. The candidates are the clock buffers
+# that feed own sinks alone and hang directly below a buffer that carries a
+# partition pin's trunk: each heads one branch of the own tree, and a faster
+# threshold flavour moves the whole branch earlier without a change to any
+# wire. Every combination of their flavours is timed; of those that keep
+# setup at SS to the setup margin of the swaps below, hold at FF to the
+# level's floor and every trunk within its limit, the one that centres the
+# own sinks best on the partitions' mean is kept. The step acts only where
+# the estimate leaves less than the allowance of the spread limit, since the
+# sign-off extraction reads the spread wider than this stage's estimate.
+if {[llength $leaves] > 0 && [info exists own_centring_flavour]} {
+  lassign [centring $leaves $own_sinks] low high spread
+  set extent [expr {max(abs($low), abs($high))}]
+  set trigger [expr {$own_sink_spread_max - $own_centring_allowance}]
+  lappend eco_lines [format "%-30s %+7.1f to %+7.1f ps (acts over %.1f)" \
+    "own sinks from mean, tree" $low $high $trigger]
+  if {$extent > $trigger} {
+    # Clock buffers and inverters below a net, with their output nets
+    proc clock_children {net} {
+      set children {}
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+          continue
+        }
+        set out [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$out ne ""} {
+          lappend children [list $cell $out]
+        }
+      }
+      return $children
+    }
+    # Whether a net's subtree reaches a partition clock pin
+    proc reaches_partition {net} {
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]
+            && [get_property [get_cells -of_objects $pin] ref_name] eq $::partition_master} {
+          return 1
+        }
+      }
+      foreach child [clock_children $net] {
+        if {[reaches_partition [lindex $child 1]]} {
+          return 1
+        }
+      }
+      return 0
+    }
+    # Branch heads, found from the clock port down the trunks
+    set heads {}
+    set trunk_nets [list [get_nets -of_objects [get_ports clk]]]
+    while {[llength $trunk_nets] > 0} {
+      set next {}
+      foreach net $trunk_nets {
+        foreach child [clock_children $net] {
+          lassign $child cell out
+          if {[reaches_partition $out]} {
+            lappend next $out
+          } else {
+            lappend heads $cell
+          }
+        }
+      }
+      set trunk_nets $next
+    }
+    set heads [lmap cell $heads {list [get_full_name $cell] [get_property $cell ref_name]}]
+    lappend eco_lines [format "%-30s %7d" "own branch heads" [llength $heads]]
+
+    # Every combination of each head's flavour, its own or the faster one
+    set combinations {{}}
+    foreach head $heads {
+      set fast [regsub {_[A-Z]+$} [lindex $head 1] _$own_centring_flavour]
+      set grown {}
+      foreach combination $combinations {
+        lappend grown [concat $combination [list [lindex $head 1]]]
+        lappend grown [concat $combination [list $fast]]
+      }
+      set combinations $grown
+    }
+    set_propagated_clock [all_clocks]
+    set best [list [lmap head $heads {lindex $head 1}] $low $high $extent]
+    foreach combination $combinations {
+      foreach head $heads master $combination {
+        replace_cell [lindex $head 0] $master
+      }
+      lassign [centring $leaves $own_sinks] low high spread
+      set extent [expr {max(abs($low), abs($high))}]
+      set trunk [tcl::mathfunc::max {*}[lmap leaf $leaves {late_arrival [get_pins [lindex $leaf 0]/clk]}]]
+      set setup [sta::worst_slack -max]
+      set hold  [sta::worst_slack -min]
+      if {$extent < [lindex $best 3] - 0.05 && $spread <= $partition_pin_spread_max
+          && $trunk <= $trunk_max && $setup >= $eco_setup_margin && $hold >= $own_centring_hold_min} {
+        set best [list $combination $low $high $extent]
+      }
+    }
+    lassign $best combination low high
+    foreach head $heads master $combination {
+      replace_cell [lindex $head 0] $master
+      if {$master ne [lindex $head 1]} {
+        lappend eco_lines [format "%-30s %s to %s" "head [lindex $head 0]" [lindex $head 1] $master]
+      }
+    }
+    lappend eco_lines [format "%-30s %+7.1f to %+7.1f ps" "own sinks from mean, after tree" $low $high]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -33,7 +33,8 @@ if {[info exists stage_db]} {
 # that the constraints are written in.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
 set corner_code [dict get {slow SS typ TT fast FF} $corner]
-foreach vt $::env(FLOW_VTS) {
+source $::env(FLOW_DIR)/common/vts.tcl
+foreach vt [timing_vts] {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_2*.lib*]]
     read_liberty [lindex $files 0]

@@ -83,6 +83,23 @@ set partition_pin_spread_max   15
 # (record "Power at the RTL").
 set partition_trunk_margin 10
 
+# Own sinks' centring on the routed top
+# With every trunk held 10 ps inside its limit, release 2.0's first build
+# left the top's own sinks -3.1 to +17.5 ps from the lanes' mean by this
+# stage's estimate (all four lane leaves already of the fastest flavour
+# that the centring above takes), and the clock check read them at -4.9 to
+# +20.0 ps on the sign-off extraction, on their 20 ps limit (record "Top
+# register window"). Where the estimate comes within the allowance of that
+# limit, the heads of the own tree's branches may therefore take SLVT, which
+# the specification allows for up to 25% of the cells. A choice keeps hold
+# at FF to the top's figure of release 1.2 (+8.3 ps at 900 MHz, +10.2 ps at
+# 1 GHz); the hold swaps after it bring paths back to the repair's margin
+# where setup allows.
+set own_centring_flavour     SL
+set own_sink_spread_max      20
+set own_centring_allowance   5
+set own_centring_hold_min    [dict get {900mhz 8.3 1ghz 10.2} $::env(VXU_GRADE)]
+
 # A choice must also keep every lane pin's trunk within the source latency
 # that the lane constraints assume for it (165 ps at SS), since one lane set
 # describes all four places. In the 1 GHz grade of release 1.2 the choice
