@@ -21,7 +21,7 @@ interface reference. Most figures come from a clean build of commit
 is the lane of release 1.0 (commit 5d0c9d5), unchanged; the top was rebuilt
 against the lane's port budgets after it.
 
-Release 2.0 (commit 4f8ef50) changes the RTL of both levels to save power:
+Release 2.0 (commit 7665bcf) changes the RTL of both levels to save power:
 clock gates on registers that hold a value only during a multiply, a
 compare or a mask broadcast, operand isolation in front of the
 multiplier, a split of the lanes' queue write bus and load-write
@@ -103,11 +103,14 @@ the front end and the load-store unit must be clocked at that insertion.
 The specification gives no fixed figure for it, only the budgets of the
 Shendi-VXU specification, section 15, which limit the insertion from the
 port to any sink to 590 ps at SS. On the layouts of release 2.0 (commit
-4f8ef50) the project's clock check found the mean arrival of the lanes at
-371.2 ps and the top's own sinks at 366.3 to 391.2 ps after the port at SS.
-The latest sink, 391.3 ps at SS, is the measured insertion. The clock
-gates of release 2.0 deepen each lane's tree, so both figures lie about 12
-to 16 ps later than release 1.3's (358.8 and 375.7 ps).
+7665bcf) the project's clock check found the mean arrival of the lanes at
+371.3 ps and the top's own sinks at 361.0 to 384.8 ps after the port at SS.
+The latest sink, 385.1 ps at SS, is the measured insertion. The clock
+gates of release 2.0 deepen each lane's tree, so both figures lie about 10
+to 13 ps later than release 1.3's (358.8 and 375.7 ps). Three of the four
+clock buffers that head the top's own branches are SLVT, which puts the
+top's registers 6 ps earlier, around the lanes' mean (record "Top register
+window").
 
 The AXI4-Lite clock of 450 MHz is divided from the core clock outside the
 unit. The chip gives its phase on ``aclken``, high in each core cycle that
@@ -193,11 +196,11 @@ The AXI4-Lite ports count from ``axi_clk``, and in shift each port has 4 ns
 of the 10 ns period.
 
 The sign-off of the top of release 2.0, with the lanes timed by their
-views, met setup at SS with +67.3 ps and hold at FF with +10.3 ps. Flat
+views, met setup at SS with +69.7 ps and hold at FF with +10.3 ps. Flat
 timing of the same layouts, with the extracted wires of all four lanes, met
 setup at SS with +55.4 ps and hold at FF with +10.3 ps in both modes, and
 every lane port in every instance held to the lane's port budgets (272 of
-272 entries, worst +17.4 ps; record "Release 2.0").
+272 entries, worst +15.9 ps; record "Release 2.0").
 
 Hold on the paths from the inputs is met with a margin of its own: the
 routed tree moves the port blocks' clock against the register that the
@@ -280,10 +283,10 @@ the lane").
 
 The flow of the top takes the lanes' trees from their views. Its estimate
 of the top's own sinks against the lanes' mean, which the clock centring
-stage of the flow uses, read -3.1 to +17.5 ps at SS in release 2.0, where
-the clock check, with the extracted trees, finds -4.9 to +20.0 ps against
-the 20 ps limit, and it read the lane trunks 5 to 10 ps earlier than the
-check.
+stage of the flow uses, read -9.0 to +11.6 ps at SS in release 2.0 after
+that stage, where the clock check, with the extracted trees, finds -10.3 to
++13.5 ps against the 20 ps limit, and it read the lane trunks 5 to 10 ps
+earlier than the check.
 
 9 Open items
 ============
@@ -297,16 +300,15 @@ row                              figure                                goal
 ``top-utilization``              20.0% of the strip, placed top        52%
 ``vxu:goals:die_area_um2``       61,013 um2, die 156.06 um tall        52,300 um2
 ``vxu-1ghz:goals:die_area_um2``  the same, in the 1 GHz grade          52,300 um2
-``top-register-window``          top registers -4.9 to +20.0 ps from   within 20 ps
-                                 the lanes' mean at 900 MHz
 ===============================  ====================================  ==============
 
 The power goals of release 1.3 are met by release 2.0, and their rows are
-gone (record "Power at the RTL"). The first three rows follow from the
+gone (record "Power at the RTL"). The three rows follow from the
 upright dispatch buffer macros, which set the strip at 38.07 um, after
-three attempts to turn them failed on their M4 pin row. The last is a
-miss on the limit of the project's clock check in the 900 MHz grade: the
-top's latest registers arrive 20.0 ps after the lanes' mean. The row
+three attempts to turn them failed on their M4 pin row. The row
+``top-register-window`` of the first build of release 2.0 (the top's
+registers 20.0 ps after the lanes' mean at 900 MHz) was closed at commit
+7665bcf (record "Top register window"). The row
 ``lane-port-budgets`` of release 1.0 (3 of 272 entries negative) was
 closed at commit 7256b2a, when the top's flow began to time its side of
 the lane ports against the lane budgets.
@@ -326,9 +328,9 @@ item                               900 MHz release         1 GHz grade
 ``clk`` and ``axi_clk``            1,111 and 2,222 ps      1,000 and 2,000 ps
 reset assertion to the             1,111 and 2,222 ps      1,000 and 2,000 ps
 synchronizers, from the pin
-lanes' mean clock arrival, SS      371.2 ps                360.4 ps
-top's own sinks from the mean, SS  -4.9 to +20.0 ps        -9.4 to +10.9 ps
-latest sink, SS                    391.3 ps                377.1 ps
+lanes' mean clock arrival, SS      371.3 ps                360.4 ps
+top's own sinks from the mean, SS  -10.3 to +13.5 ps       -9.4 to +10.9 ps
+latest sink, SS                    385.1 ps                377.1 ps
 unit power on the workload         129.3 mW                141.6 mW
 worst static drop, lane and top    0.774% and 1.059%       0.843% and 1.154%
 =================================  ======================  ======================

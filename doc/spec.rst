@@ -1003,6 +1003,20 @@ keeps every trunk 10 ps inside that latency by its own estimate, because
 the sign-off extraction read the trunks of release 2.0's first build 5.1
 to 10.0 ps later than the stage did (record "Power at the RTL").
 
+With the trunks held there, the lanes cannot come later, and in that first
+build the top's own sinks lay -4.9 to +20.0 ps from the lanes' mean at
+900 MHz, on their limit. Where the stage's estimate of the own sinks comes
+within 5 ps of the 20 ps limit, the ECO stage therefore also moves the
+top's own tree earlier: the clock buffers that feed own sinks alone and
+hang directly below a buffer that carries a lane trunk head the own tree's
+branches, and each may take SLVT, again with no change to any wire. Of
+the combinations that keep setup at SS to 5 ps, hold at FF to the top's
+release 1.2 figure, the lane pins within 15 ps of each other and every
+trunk within its limit, it keeps the one that centres the own sinks best.
+In release 2.0 three of the four heads are SLVT at 900 MHz, and the own
+sinks lie -10.3 to +13.5 ps from the lanes' mean; the 1 GHz grade lies
+under the step's threshold (record "Top register window").
+
 16 Speed grades
 ===============
 

@@ -36,6 +36,14 @@ The breakdown tables of section 6 are written by ``make
 power-breakdown-lane`` and ``make power-breakdown-vxu`` from the final
 stage.
 
+Release 2.0 was then built again from commit 7665bcf (runs clean_10 and
+clean_10_1ghz, record "Top register window"), whose only change to the
+layout is three clock buffers of the top's own tree at 900 MHz, turned
+from LVT to SLVT. The lanes of both grades and the 1 GHz top are byte for
+byte those of clean_9 and clean_9_1ghz; the 900 MHz unit reads 129.255 mW
+against 129.252 mW, the top's own 7.007 mW against 7.004 mW. The tables
+of this record stay those of clean_9.
+
 3 Builds
 ========
 

@@ -155,3 +155,12 @@ release_7_lane,2026-12-22,lane,signoff run --release lane (clean checkout of 4f8
 release_7_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 4f8ef50),67.3,0.0,10.3,0,0,2454.1,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record checks passed; release 2.0
 release_7_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 4f8ef50),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; record check passed; release 2.0
 release_7_1ghz_vxu,2026-12-22,vxu,signoff run --release vxu-1ghz (clean checkout of 4f8ef50),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record checks passed; release 2.0
+eco_probe_1,2026-12-22,vxu,ECO step of 7665bcf on a copy of clean_9's routed top; clock and flat checks on clean_9's sign-off parasitics,69.7,0.0,10.3,0,0,2454.1,20.0,three own branch heads BUFx4 LVT to SLVT; top registers -10.3 to +13.5 ps from the lanes' mean (was -4.9 to +20.0); flat setup +55.4 and hold +10.3 ps; budgets 272 of 272 (worst +15.9 ps); trunks unchanged
+clean_10_lane,2026-12-22,lane,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 7665bcf),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; 25.564 mW (own 6.809); final DEF byte-identical to clean_9; release 2.0
+clean_10_vxu,2026-12-22,vxu,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 7665bcf),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF OPEN on the listed die area goal alone; 129.255 mW (top's own 7.007); flat setup +55.4 and hold +10.3 ps; budgets 272 of 272 (worst +15.9 ps); clock check passes: top registers -10.3 to +13.5 ps from the lanes' mean; own checks pass but top utilization; release 2.0
+clean_10_1ghz_lane,2026-12-22,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 7665bcf),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; 28.084 mW (own 7.702); final DEF byte-identical to clean_9_1ghz; release 2.0
+clean_10_1ghz_vxu,2026-12-22,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 7665bcf),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF OPEN on the listed die area goal alone; 141.64 mW (top's own 7.721); final DEF byte-identical to clean_9_1ghz (ECO step not triggered); own checks pass but top utilization; release 2.0
+release_8_lane,2026-12-22,lane,signoff run --release lane (clean checkout of 7665bcf),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; record check passed; release 2.0
+release_8_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 7665bcf),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record checks passed; release 2.0
+release_8_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 7665bcf),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; record check passed; release 2.0
+release_8_1ghz_vxu,2026-12-22,vxu,signoff run --release vxu-1ghz (clean checkout of 7665bcf),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record checks passed; release 2.0

@@ -37,8 +37,8 @@ vxu,exceptions,10
 vxu,hold_slack_ns,0.010332
 vxu,max_delays_ns,13.333
 vxu,period_ns,1.111
-vxu,power_mw,129.252
-vxu,setup_slack_ns,0.067344
+vxu,power_mw,129.255
+vxu,setup_slack_ns,0.069735
 vxu,synth_cells,10831
 vxu,timed_endpoints,15760
 vxu,wire_length_um,191238
