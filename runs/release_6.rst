@@ -157,7 +157,68 @@ top registers' window, the insertion and skew across the hierarchy, the
 SLVT share (three top clock buffers of SLVT at 900 MHz), the IR drop and
 the electrical checks.
 
-4 Not done
+4 Rebuild on a replaced machine
+===============================
+
+The machine that made the runs above was replaced. On the new one, a
+clean checkout of 7665bcf was built again with the same steps 1 to 5
+(runs clean_11, clean_11_1ghz and release_9), with the pictures of each
+grade (``make pictures``, and the final pictures from the final DEFs).
+Every figure that the sign-off runs recorded in ``runs/signoff.csv`` and
+every entry of the per-instance lane port budget tables of both grades
+came out equal to those of clean_10 and clean_10_1ghz, file for file, and
+every picture of ``doc/images`` came out byte-identical. The record check
+of each release run passed (16 of 16 items in each lane run, 17 of 17 in
+each top run). The final DEFs of the earlier machine were not
+kept, so they were not compared. The verdict lines, as logged:
+
+.. code-block:: text
+
+   clean_11, lane:        SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna,
+                            rebuilt, levels, faults, record
+   clean_11, top:         SIGNOFF OPEN vxu (not signed off): 28 passed; open: goals;
+                            not applicable: frozen, antenna, rebuilt, faults, record
+   clean_11_1ghz, lane:   SIGNOFF PASS lane-1ghz: 28 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults, record
+   clean_11_1ghz, top:    SIGNOFF OPEN vxu-1ghz (not signed off): 28 passed; open: goals;
+                            not applicable: frozen, antenna, rebuilt, faults, record
+   release_9, lane:       SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna,
+                            rebuilt, levels, faults
+   release_9, top:        SIGNOFF FAIL vxu (not signed off): 29 passed; failed: goals;
+                            not applicable: frozen, antenna, rebuilt, faults
+   release_9, lane-1ghz:  SIGNOFF PASS lane-1ghz: 29 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults
+   release_9, vxu-1ghz:   SIGNOFF FAIL vxu-1ghz (not signed off): 29 passed; failed:
+                            goals; not applicable: frozen, antenna, rebuilt, faults
+
+   open goal:  fail die_area_um2: 61013 (at most 52300)             (both tops)
+
+The own checks of both grades read as in clean_10: every one passed but
+the listed floorplan check of the top. ``make check-clock-trunk-demo``
+failed as it must, and the hand-off's damaged copy failed in the expected
+steps, in both grades:
+
+.. code-block:: text
+
+   CLOCK FAIL: u_lane0 trunk, lane set's latency 163.3 ps over 145.0 ps; u_lane1 trunk,
+     lane set's latency 160.7 ps over 145.0 ps; u_lane2 trunk, lane set's latency 158.7 ps
+     over 145.0 ps; u_lane3 trunk, lane set's latency 155.7 ps over 145.0 ps
+   (GRADE=1ghz)
+   CLOCK FAIL: u_lane0 trunk, lane set's latency 155.8 ps over 145.0 ps; u_lane1 trunk,
+     lane set's latency 153.4 ps over 145.0 ps; u_lane2 trunk, lane set's latency 157.5 ps
+     over 145.0 ps; u_lane3 trunk, lane set's latency 151.6 ps over 145.0 ps
+   hand-off read-back of build/handoff passed
+   hand-off read-back of build/checks/handoff-demo/views failed in: manifest floorplan
+     gds sdc-lane_func liberty-vxu_lane corners lef-vxu
+   hand-off read-back of build/1ghz/handoff passed
+   hand-off read-back of build/1ghz/checks/handoff-demo/views failed in: manifest
+     floorplan gds sdc-lane_func liberty-vxu_lane corners lef-vxu
+
+Run times on the new machine: 29 minutes for the 900 MHz ``make
+signoff``, 28 minutes for the 1 GHz one, and 12 to 14 minutes for each
+release run.
+
+5 Not done
 ==========
 
 The die area goal and the top's utilization stay open in both grades, for

@@ -150,7 +150,7 @@ clean_9_lane,2026-12-22,lane,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff
 clean_9_vxu,2026-12-22,vxu,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 4f8ef50),67.3,0.0,10.3,0,0,2454.1,20.0,SIGNOFF OPEN on the listed die area goal alone; 129.25 mW (top's own 7.004); flat setup +55.4 and hold +10.3 ps; budgets 272 of 272 (worst +17.4 ps); clock check fails the top registers' window at +20.0 ps (listed); release 2.0
 clean_9_1ghz_lane,2026-12-22,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 4f8ef50),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; 28.084 mW (own 7.702); release 2.0
 clean_9_1ghz_vxu,2026-12-22,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 4f8ef50),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF OPEN on the listed die area goal alone; 141.64 mW (top's own 7.721); flat setup +26.6 and hold +11.6 ps; budgets 272 of 272 (worst +15.7 ps); own checks pass but top utilization; release 2.0
-rtl_release_0,2026-12-22,vxu,make signoff (clean checkout of 56353e5),67.3,0.0,10.3,0,0,2454.1,20.0,first release build of RTL 2.0: lane SIGNOFF PASS, top OPEN on die area; clock check read three trunks at 166.4 to 170.1 ps where the ECO stage had kept them within 165 ps; superseded by 4f8ef50
+rtl_release_0,2026-12-22,vxu,make signoff (clean checkout of 56353e5),67.3,0.0,10.3,0,0,2454.1,20.0,first release build of RTL 2.0: lane SIGNOFF PASS and top OPEN on die area; clock check read three trunks at 166.4 to 170.1 ps where the ECO stage had kept them within 165 ps; superseded by 4f8ef50
 release_7_lane,2026-12-22,lane,signoff run --release lane (clean checkout of 4f8ef50),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; record check passed; release 2.0
 release_7_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 4f8ef50),67.3,0.0,10.3,0,0,2454.1,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record checks passed; release 2.0
 release_7_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 4f8ef50),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; record check passed; release 2.0
@@ -164,3 +164,11 @@ release_8_lane,2026-12-22,lane,signoff run --release lane (clean checkout of 766
 release_8_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 7665bcf),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record checks passed; release 2.0
 release_8_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 7665bcf),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; record check passed; release 2.0
 release_8_1ghz_vxu,2026-12-22,vxu,signoff run --release vxu-1ghz (clean checkout of 7665bcf),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record checks passed; release 2.0
+clean_11_lane,2026-12-22,lane,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 7665bcf; replaced machine),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; runs/signoff.csv and budget tables equal to clean_10's; pictures byte-identical; release 2.0 rebuilt
+clean_11_vxu,2026-12-22,vxu,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 7665bcf; replaced machine),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF OPEN on the listed die area goal alone; figures equal to clean_10's; own checks pass but top utilization; release 2.0 rebuilt
+clean_11_1ghz_lane,2026-12-22,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 7665bcf; replaced machine),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; figures and budget table equal to clean_10_1ghz's; release 2.0 rebuilt
+clean_11_1ghz_vxu,2026-12-22,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of 7665bcf; replaced machine),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF OPEN on the listed die area goal alone; figures equal to clean_10_1ghz's; own checks pass but top utilization; release 2.0 rebuilt
+release_9_lane,2026-12-22,lane,signoff run --release lane (clean checkout of 7665bcf; replaced machine),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; record check 16 of 16; release 2.0 rebuilt
+release_9_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 7665bcf; replaced machine),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record (17 of 17) checks passed; release 2.0 rebuilt
+release_9_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 7665bcf; replaced machine),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; record check 16 of 16; release 2.0 rebuilt
+release_9_1ghz_vxu,2026-12-22,vxu,signoff run --release vxu-1ghz (clean checkout of 7665bcf; replaced machine),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record (17 of 17) checks passed; release 2.0 rebuilt
