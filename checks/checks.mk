@@ -104,6 +104,22 @@ check-scan-demo: $(CHECK_CELLS)/cells.f
 	@echo "the scan check failed the broken chain, as it must"
 
 # ----------------------------------------------------------------------------
+# Load and store beat rates at the ports
+# ----------------------------------------------------------------------------
+# A measurement on the RTL for the interface reference, sections 4.3 and 4.4,
+# not a check: it prints the figures and ends with PORT RATES DONE.
+.PHONY: port-rates
+
+port-rates: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECKS)/port-rates
+	$(SIM) $(SIM_CELLS) $(SIM_INCLUDE) rtl $(RTL_FILES) $(sort $(wildcard rtl/macros/*.v)) \
+	  checks/port_rates_tb.v $(SIM_TOP) port_rates_tb > $(CHECKS)/port-rates/sim.log 2>&1 \
+	  || { tail -30 $(CHECKS)/port-rates/sim.log; exit 1; }
+	@grep -E '^(load|store):' $(CHECKS)/port-rates/sim.log
+	@grep -q '^PORT RATES DONE' $(CHECKS)/port-rates/sim.log \
+	  || { echo "$@: no PORT RATES DONE in $(CHECKS)/port-rates/sim.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Four-state outputs after reset
 # ----------------------------------------------------------------------------
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist check-xprop-demo

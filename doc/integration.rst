@@ -145,11 +145,11 @@ first synchronous reset flop asserts until the last stage of its reset
 pipeline releases. A transfer can still complete on the first or second
 rising edge after the pin falls, and it belongs to the discarded work.
 While a domain is in reset the chip may withdraw or change an untaken
-offer. On the RTL, ``disp_ready`` and ``ld_ready`` rose together 8 edges
-after ``rst_n`` rose, at the limit of 8, and the first AXI4-Lite ready rose
-6 AXI edges after ``aresetn`` rose (Shendi-VXU verification, section 7).
-How the commit logic resets its count of completion credits when the unit
-resets its own to 16 is not specified.
+offer. ``disp_ready`` and ``ld_ready`` rise together on the seventh rising
+edge of ``clk`` after ``rst_n`` rises, and the AXI4-Lite readys on the fifth
+AXI edge after ``aresetn`` rises, counting the first edge after the rise as
+the first; the first transfer is taken on the edge after (Shendi-VXU
+interface reference, section 8).
 
 5 Scan
 ======

@@ -137,9 +137,13 @@ A masked ADD, SUB, SLL, SRL, SRA or MUL writes element e of the result into
 ``vd`` where mask bit e of ``vm`` is 1, and element e of ``vo`` (the register
 that held the destination's previous value before renaming) where it is 0.
 ``vo`` is a third source: the micro-op waits for it like for ``vs1`` and
-``vs2``. The ``vo`` field of a micro-op that is not masked is ignored and may
-hold any value.
-The ``masked`` bit of a compare, LOAD, STORE or reserved micro-op is ignored.
+``vs2``. The ``masked`` bit of a compare, LOAD, STORE or reserved micro-op is
+ignored.
+
+Of the register and mask fields, a micro-op uses only these: ``vd`` for ADD
+to MUL and LOAD, ``vs1`` for ADD to CMPLTU and STORE, ``vs2`` for ADD to
+CMPLTU without ``use_scalar``, ``vm`` and ``vo`` for a masked ADD to MUL,
+``md`` for a compare. The others are ignored and may hold any value.
 
 A compare at width w sets mask bits 0 to 256/w-1 of ``md`` and clears the
 bits above them.
@@ -186,8 +190,11 @@ completed, and at most one beat per register may be outstanding. The LOAD
 micro-op completes after its beat is written. Readers of ``vd`` that follow
 the LOAD see the beat's data.
 
-``ld_ready`` is high when every lane's load buffer has room. It is low while
-the core domain is in reset.
+``ld_ready`` is high while the unit holds a credit for every lane's load
+buffer. The credits return after the beats are written, so an idle unit takes
+about five beats in six cycles (40 beats in 48 cycles; record "Load and
+store beat rates").
+It is low while the core domain is in reset.
 
 4.4 Store data
 --------------
@@ -195,7 +202,11 @@ the core domain is in reset.
 Each STORE micro-op produces one store beat, in program order among stores.
 ``st_valid`` rises when all four slices of the oldest store are held. A
 STORE's completion may be reported before or after its beat is taken.
-``st_valid`` is low while the core domain is in reset.
+With ``st_ready`` high, STOREs of registers that are already written leave
+at about 0.44 beats a cycle, a rate set by the four store FIFO entries and
+their credit loop: the 200th beat of 200 STOREs offered back to back leaves
+459 cycles after the first is offered (record "Load and store beat
+rates"). ``st_valid`` is low while the core domain is in reset.
 
 5 AXI4-Lite registers
 =====================
@@ -220,18 +231,26 @@ offset   name             access  reset        content
 0x014    ``SCRATCH``      RW      0x0000_0000  free for software
 =======  ===============  ======  ===========  ====================================
 
-Both counters count core cycles, wrap at 2 to the power 32, and are written
-as a whole by a write with any strobe pattern, all-zero strobes included.
-``CMPL_COUNT`` counts a completion in the core cycle in which ``cmpl_valid``
-is high, and ``STATUS`` stops counting a micro-op as held in that cycle. ``STALL_COUNT`` counts each stalled
-cycle one core cycle after it occurs. ``STATUS`` shows the core domain's
-state as of two core cycles before the read's data is launched.
+Both counters count events of core cycles, wrap at 2 to the power 32, and
+are written as a whole by a write with any strobe pattern, all-zero strobes
+included. They change only on AXI edges. On each AXI edge a counter adds the
+completions of the two core cycles before that edge, and the stalls of the
+two core cycles that end one core cycle earlier, while ``CTRL`` bit 0 is
+set. A write to a counter or to ``CTRL`` takes effect on an AXI edge and
+governs the edges after it; the events that a counter write's edge would add
+are not counted.
+``STATUS`` stops counting a micro-op as held in the core cycle in which
+``cmpl_valid`` is high. ``STATUS`` shows the core domain's state in the last
+core cycle before the edge on which the read's data is launched.
 
 The write channel takes the address and the data in either order or
-together, and answers one write at a time. The write takes effect on the AXI
-edge after both are held, and its response is raised on that edge. The read channel answers one read
-at a time. A read takes at most two AXI cycles from address to data when
-``axi_rready`` is high.
+together, and answers one write at a time. The write takes effect on the
+first AXI edge after both are held and the previous response has been taken,
+and its response is raised on that edge. The read channel answers one read
+at a time. A read returns the value that the register holds before the AXI
+edge that takes its address, and its data is launched on that edge. A read
+takes at most two AXI cycles from address to data when ``axi_rready`` is
+high.
 
 6 Lane ports
 ============
@@ -304,8 +323,8 @@ case                                                  outcome
 ====================================================  =========================================
 AXI write and read of one register in one AXI cycle   the read returns the value before the
                                                       write
-AXI write to a counter in the cycle of an increment   the written value is taken, the event of
-                                                      that cycle is not counted
+AXI write to a counter in the cycle of an increment   the written value is taken, and the events
+                                                      of that AXI edge are not counted
 Load write and a micro-op selected for one write      the load write is selected, the micro-op
 slot                                                  waits
 Two compares on one mask tag                          they execute in program order in every
@@ -347,7 +366,10 @@ only on rising edges of ``clk``. A transfer can still complete on the edge on
 which the first synchronous reset flop asserts (the first or second rising
 edge after the reset pin falls). It belongs to the work that the reset
 discards. No transfer completes inside the
-window, and the first transfer after it is taken normally.
+window, and the first transfer after it is taken normally. ``disp_ready``
+and ``ld_ready`` rise together on the seventh rising edge of ``clk`` after
+``rst_n`` rises, and the AXI4-Lite readys on the fifth AXI edge after
+``aresetn`` rises, counting the first edge after the rise as the first.
 
 While a domain is in reset, the front end and the load-store unit may
 withdraw or change an offer that has not been taken.
@@ -357,7 +379,9 @@ reorder buffers, the load buffers, the store FIFOs and the mask unit. It sets
 every register and mask tag ready, every mask register to all ones and the
 completion credits to 16. It does not clear the register file, whose
 contents are then unknown until written. AXI4-Lite accesses complete
-normally during it, and the counters don't count.
+normally during it, and the counters don't count. The completion credit
+counter takes no credit while the core domain is in reset. After a core
+reset the commit logic returns credits only for completions sent after it.
 
 The AXI4-Lite domain has the same synchronizer, clocked by the 450 MHz clock,
 and its plain flop resets the AXI4-Lite registers directly. Its ready and
@@ -365,7 +389,8 @@ valid outputs are low while that flop is asserted.
 
 A reset of the AXI4-Lite domain alone returns every AXI4-Lite register to its
 reset value and abandons an access in progress. Micro-ops, loads, stores and
-completions continue unchanged.
+completions continue unchanged. After an AXI4-Lite reset the counters count
+from the first AXI edge after the one on which the readys rise.
 
 9 Scan
 ======

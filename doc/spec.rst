@@ -244,8 +244,9 @@ zero after reset.
 4.2 Loads
 ---------
 
-A load beat is accepted at the unit's load port when all four load buffers
-have room. Its slice passes through the lane's port block into the lane's load
+A load beat is accepted at the unit's load port while the top holds a credit
+for each of the four load buffers (section 7.2); the credits return after the
+beats are written. Its slice passes through the lane's port block into the lane's load
 buffer. The select takes the head of the load buffer in place of a queue
 entry whenever slot +4 is free. The load write then sends its tag on bus A and
 reaches the macros through the write-data register in slot +4, so the bypass
@@ -326,9 +327,9 @@ E+6       dependent masked micro-op selected
 
 The requirement is a select at most seven cycles after E. The path takes six,
 which leaves one cycle for a register added in timing closure. The testbench
-prints the select cycle minus E as a figure, with the compare's last lane in
-lane 3 and the consumer in lane 0, for each pair of element widths. The
-whole sign-off runs at commits a5ee8d9, d89ed2f and 27188f7 measured 6
+derives the select cycle minus E from completion times for each pair of
+element widths. The lanes run in lockstep from the ports, so the lane of each
+end cannot be chosen. The whole sign-off runs at commits a5ee8d9, d89ed2f and 27188f7 measured 6
 cycles.
 
 6 Reorder

@@ -220,9 +220,10 @@ data. The second write goes to an unlisted address (SLVERR, nothing written)
 or to ``SCRATCH`` with byte 0 alone, and ``SCRATCH`` is read after each
 pair.
 
-A write to a counter takes effect on the AXI edge after its address and data
-are both held. ``STALL_COUNT`` is checked exactly against the stalled cycles
-from that edge on, because each is counted one core cycle after it occurs.
+A write to a counter takes effect on the first AXI edge after its address
+and data are both held and the previous response has been taken.
+``STALL_COUNT`` is checked exactly against the stalled cycles that the AXI
+edges after that edge add (Shendi-VXU interface reference, section 5).
 
 6 Figures
 =========
@@ -262,6 +263,12 @@ complete. The window ends at the first edge with ``disp_ready`` or
 ``rst_n`` rises. For the AXI4-Lite domain the edges are AXI edges, and the
 window ends at the first AXI edge with a ready high. The micro-op, beat and
 read held through the release must be taken on the edge that ends the window.
+The edges are counted from the first rising edge after the pin rises as
+edge 1, and the window ends on the edge that samples the readys high, which
+is the edge of the first transfer: the core readys rise on edge 7 and the
+first transfer completes on edge 8; the AXI4-Lite readys rise on AXI edge 5
+and the first access is taken on AXI edge 6 (Shendi-VXU interface reference,
+section 8).
 
 The edges measured on the RTL are listed below.
 
@@ -286,12 +293,16 @@ compare last in lane 3, consumer in lane 0    lanes run in lockstep from the por
                                               6)
 transfer on the second edge of a reset        in simulation without delays the first reset
                                               flop always asserts on the first edge
-edge on which CMPL_COUNT counts a completion  the interface reference fixes it, but the
+AXI edge on which CMPL_COUNT counts a         the interface reference fixes it (the two
+completion                                    core cycles before the edge), but the
                                               testbench accepts a count one edge before, at
                                               or after the port after a counter write
-STATUS in flight                              matched one edge either side of two core
-                                              cycles before launch, and with a completion
-                                              counted at its launch or at the port
+STATUS in flight                              the interface reference gives the last core
+                                              cycle before the launch edge; the testbench
+                                              matches the state one edge either side of
+                                              two core cycles before launch, which
+                                              includes it, and with a completion counted
+                                              at its launch or at the port
 overlapping AXI4-Lite writes or reads         the unit answers one at a time, and the
                                               testbench offers at most the next write's
                                               data early and otherwise issues one write

@@ -172,3 +172,4 @@ release_9_lane,2026-12-22,lane,signoff run --release lane (clean checkout of 766
 release_9_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 7665bcf; replaced machine),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record (17 of 17) checks passed; release 2.0 rebuilt
 release_9_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 7665bcf; replaced machine),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; record check 16 of 16; release 2.0 rebuilt
 release_9_1ghz_vxu,2026-12-22,vxu,signoff run --release vxu-1ghz (clean checkout of 7665bcf; replaced machine),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record (17 of 17) checks passed; release 2.0 rebuilt
+port_rates_1,2026-12-22,vxu,RTL simulation (make port-rates; RTL of release 2.0),,,,,,,,"load: 40 beats in 48 cycles with ld_ready low in 8; store: 200 STOREs with st_ready high, last beat 459 cycles after the first offer (0.436 beats a cycle); record ""Load and store beat rates"""
