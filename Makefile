@@ -96,7 +96,7 @@ synth-lane: $(LANE_NETLIST)
 	@cat $(LANE_SYNTH)/counts.txt
 
 $(STAMPS)/synth-lane.sha: FORCE
-	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/lane_func.sdc tools/synth.tcl,$(synth_options) $(LANE_MACRO_LIBS) $(SYNTH_RUN) $(GRADE))
+	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/lane_func.sdc $(SDC_SOURCED) tools/synth.tcl,$(synth_options) $(LANE_MACRO_LIBS) $(SYNTH_RUN) $(GRADE))
 
 # Each level is synthesized into a folder of its own and moved into place
 # only when it succeeds, so a failed run leaves the last netlist intact.
@@ -118,7 +118,7 @@ synth-vxu: $(VXU_NETLIST)
 	@cat $(VXU_SYNTH)/counts.txt
 
 $(STAMPS)/synth-vxu.sha: $(VXU_LANE_LIB) FORCE
-	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/vxu_func.sdc tools/synth.tcl $(VXU_LANE_LIB),$(synth_options) $(VXU_MACRO_LIBS) $(VXU_LANE_LIB) $(SYNTH_RUN) $(GRADE))
+	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) constraints/vxu_func.sdc $(SDC_SOURCED) tools/synth.tcl $(VXU_LANE_LIB),$(synth_options) $(VXU_MACRO_LIBS) $(VXU_LANE_LIB) $(SYNTH_RUN) $(GRADE))
 
 $(VXU_NETLIST): $(STAMPS)/synth-vxu.sha
 	@echo "synthesis of vxu in $(VXU_SYNTH)"
@@ -181,7 +181,7 @@ early: early-lane early-vxu
 
 early-lane: $(BUILD)/signoff-early-lane/passed
 
-EARLY_LANE_INPUTS := $(LANE_PLACED_DEF) constraints/lane_func.sdc constraints/lane_shift.sdc \
+EARLY_LANE_INPUTS := $(LANE_PLACED_DEF) constraints/lane_func.sdc constraints/lane_shift.sdc $(SDC_SOURCED) \
                      $(SIGNOFF_CONFIG_FILES) $(LANE_DESIGN) $(RTL_FILES)
 
 $(STAMPS)/early-lane.sha: place-lane FORCE
@@ -193,7 +193,7 @@ $(BUILD)/signoff-early-lane/passed: $(STAMPS)/early-lane.sha
 
 early-vxu: $(BUILD)/signoff-early-vxu/passed
 
-EARLY_VXU_INPUTS := $(VXU_EARLY_INPUT) constraints/vxu_func.sdc constraints/vxu_shift.sdc \
+EARLY_VXU_INPUTS := $(VXU_EARLY_INPUT) constraints/vxu_func.sdc constraints/vxu_shift.sdc $(SDC_SOURCED) \
                     $(SIGNOFF_CONFIG_FILES) $(VXU_DESIGN) $(RTL_FILES) \
                     $(LANE_LEF) $(foreach corner,slow typ fast,$(LANE_OUT)/views/vxu_lane_$(corner).lib)
 

@@ -251,6 +251,7 @@ check-clock-demo:
 check-clock-trunk-demo:
 	$(call require,$(CHECK_VXU_TREE_DEF))
 	@mkdir -p $(CHECKS)/clock-trunk-demo
+	cp $(SDC_BESIDE) $(CHECKS)/clock-trunk-demo/
 	awk '/^set_clock_latency -source/ { $$3 = $$3 - 20 } { print }' constraints/lane_func.sdc \
 	  > $(CHECKS)/clock-trunk-demo/lane_func.sdc
 	@grep -q '^set_clock_latency -source 145 ' $(CHECKS)/clock-trunk-demo/lane_func.sdc \
@@ -303,9 +304,29 @@ flat-timing:
 	$(PYTHON) checks/budget_table.py $(CHECKS)/flat/budgets $(FLAT_BUDGETS) || failed="$$failed budgets"; \
 	if [ -n "$$failed" ]; then echo "flat timing failed in:$$failed"; exit 1; fi
 
+# The worst setup path at the slow corner and hold path at the fast one through
+# the read data of one lane copy's register file macro, in functional mode, on
+# the timing data of the last flat timing run.
+FLAT_PATH_MACRO ?= u_lane0/u_pipe.u_rf_a.u_macro
+
+.PHONY: flat-path
+flat-path:
+	$(call require,$(CHECKS)/flat/data/lane/netlist.v $(CHECKS)/flat/data/vxu/netlist.v)
+	@for corner in slow fast; do \
+	  env $(CHECK_ENV) CHECK_LEVEL=vxu CHECK_CORNER=$$corner CHECK_MODE=func \
+	    CHECK_LANE_DATA=$(CHECKS)/flat/data/lane CHECK_TOP_DATA=$(CHECKS)/flat/data/vxu \
+	    CHECK_SDC=$(FLAT_SDC_func) CHECK_PATH_MACRO='$(FLAT_PATH_MACRO)' \
+	    CHECK_REPORTS=$(CHECKS)/flat/path \
+	    $(PNR) checks/flat_path.tcl > $(CHECKS)/flat/path_$$corner.log 2>&1 \
+	    || { tail -20 $(CHECKS)/flat/path_$$corner.log; exit 1; }; \
+	  grep '^FLAT PATH' $(CHECKS)/flat/path_$$corner.log \
+	    || { tail -20 $(CHECKS)/flat/path_$$corner.log; exit 1; }; \
+	done
+
 # A clock period cut to 300 ps, in every grade, must fail setup.
 flat-timing-demo:
 	@mkdir -p $(CHECKS)/flat-demo
+	cp $(SDC_BESIDE) $(CHECKS)/flat-demo/
 	sed 's/^set grade_periods .*$$/set grade_periods {900mhz 300 1ghz 300}/' constraints/vxu_func.sdc \
 	  > $(CHECKS)/flat-demo/vxu_func.sdc
 	@grep -q '^set grade_periods {900mhz 300 1ghz 300}$$' $(CHECKS)/flat-demo/vxu_func.sdc \
@@ -324,6 +345,7 @@ FLAT_SHUT_GATE := u_dispatch_buffer.u_uop_low.u_clock_gate.u_icg
 
 flat-coverage-demo:
 	@mkdir -p $(CHECKS)/coverage-demo
+	cp $(SDC_BESIDE) $(CHECKS)/coverage-demo/
 	sed 's/{disp_ready}/{cmpl_valid}/' constraints/vxu_func.sdc > $(CHECKS)/coverage-demo/vxu_func.sdc
 	@grep -q '{cmpl_valid} ' $(CHECKS)/coverage-demo/vxu_func.sdc || { echo "no disp_ready budget to drop"; exit 1; }
 	echo 'set_case_analysis 0 [get_pins {$(FLAT_SHUT_GATE)/ENA $(FLAT_SHUT_GATE)/SE}]' \

@@ -68,6 +68,6 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register file macros have a typical view only, so they take 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# The register file macros have a typical view only, so they take 10%
+# (macro_derate.sdc, beside this file).
+source [file join [file dirname [info script]] macro_derate.sdc]

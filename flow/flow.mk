@@ -13,7 +13,10 @@ FLOW_COMMON  := $(addprefix flow/common/,checks.tcl reports.tcl scan_stitch.tcl 
 ROUTE_COMMON := $(addprefix flow/common/,clock_sinks.tcl corners.tcl register_vt.tcl stage_report.tcl \
                   vts.tcl) \
                 tools/flow_hook.tcl
-SDC_SOURCED  := /opt/signoff/sdc.tcl
+# Files that the constraint files source, and those of them that a copy of
+# a constraint file needs beside it
+SDC_BESIDE   := constraints/macro_derate.sdc
+SDC_SOURCED  := /opt/signoff/sdc.tcl $(SDC_BESIDE)
 KLAYOUT      ?= klayout
 
 export FLOW_DIR      := $(abspath flow)
@@ -77,13 +80,15 @@ $(LANE_OUT)/placed.png: $(LANE_OUT)/placed.def flow/common/picture.tcl
 # Views for the top
 # Each timing view is written from the final lane in a session of its own
 # corner, from the constraints without their driving cell, which would
-# otherwise be counted into every arc of the view.
+# otherwise be counted into every arc of the view. The files that the
+# constraints source from their own folder are copied beside them.
 LANE_VIEW_SDC    := $(LANE_OUT)/views/vxu_lane_views.sdc
 LANE_VIEW_INPUTS := $(LANE_OUT)/final/vxu_lane.odb $(LANE_OUT)/routed.spef $(LANE_VIEW_SDC) \
                     flow/lane/views.tcl
 
-$(LANE_VIEW_SDC): constraints/lane_func.sdc
+$(LANE_VIEW_SDC): constraints/lane_func.sdc $(SDC_BESIDE)
 	@mkdir -p $(@D)
+	cp $(SDC_BESIDE) $(@D)/
 	grep -v '^set_driving_cell' $< > $@
 
 # The slow session also writes the abstract.
@@ -282,8 +287,9 @@ VXU_VIEW_SDC    := $(VXU_OUT)/views/vxu_views.sdc
 VXU_VIEW_INPUTS := $(VXU_OUT)/final/vxu.odb $(VXU_OUT)/routed.spef $(VXU_VIEW_SDC) \
                    flow/vxu/views.tcl
 
-$(VXU_VIEW_SDC): constraints/vxu_func.sdc
+$(VXU_VIEW_SDC): constraints/vxu_func.sdc $(SDC_BESIDE)
 	@mkdir -p $(@D)
+	cp $(SDC_BESIDE) $(@D)/
 	grep -v '^set_driving_cell' $< > $@
 
 # The slow session also writes the abstract.

@@ -27,7 +27,8 @@ HANDOFF_VIEWS := \
   sdc/lane_func.sdc:sdc:constraints/lane_func.sdc \
   sdc/lane_shift.sdc:sdc:constraints/lane_shift.sdc \
   sdc/vxu_func.sdc:sdc:constraints/vxu_func.sdc \
-  sdc/vxu_shift.sdc:sdc:constraints/vxu_shift.sdc
+  sdc/vxu_shift.sdc:sdc:constraints/vxu_shift.sdc \
+  sdc/macro_derate.sdc:sdc:constraints/macro_derate.sdc
 
 # Level, top, final DEF, the flow's extraction and the sign-off run. The
 # sign-off run's parasitics of each corner are taken where its report names
