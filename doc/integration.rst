@@ -31,7 +31,10 @@ change, and the outline, pins, supplies and scan ports are those of
 release 1.3. Its hand-off views replace release 1.3's; the figures below
 that name release 2.0 come from its clean build (record "Release 2.0").
 The unit draws 129.3 mW on the workload at 900 MHz, where release 1.3
-drew 140.6 mW.
+drew 140.6 mW. Release 2.1 (commit cab97e9) has release 2.0's design and
+layouts; its constraints derate the register file macros from one file,
+``sdc/macro_derate.sdc``, which the hand-off adds, and its views replace
+release 2.0's.
 
 2 Placement and power
 =====================
@@ -195,12 +198,14 @@ may change from the reference edge on and outputs do not change before it.
 The AXI4-Lite ports count from ``axi_clk``, and in shift each port has 4 ns
 of the 10 ns period.
 
-The sign-off of the top of release 2.0, with the lanes timed by their
+The sign-off of the top of release 2.1, with the lanes timed by their
 views, met setup at SS with +69.7 ps and hold at FF with +10.3 ps. Flat
-timing of the same layouts, with the extracted wires of all four lanes, met
-setup at SS with +55.4 ps and hold at FF with +10.3 ps in both modes, and
-every lane port in every instance held to the lane's port budgets (272 of
-272 entries, worst +15.9 ps; record "Release 2.0").
+timing of the same layouts, with the extracted wires of all four lanes and
+all fifteen register file macros derated 10%, met setup at SS with +55.4 ps
+and hold at FF with +10.3 ps in both modes, and every lane port in every
+instance held to the lane's port budgets (272 of 272 entries, worst
++15.9 ps; records "Release 2.0" and "Flat timing: the lane macros' 10%
+derate").
 
 Hold on the paths from the inputs is met with a margin of its own: the
 routed tree moves the port blocks' clock against the register that the
@@ -238,7 +243,9 @@ folder       content
              run where it was made from the same layout, else the flow's one
              extraction
 ``sdc``      ``lane_func.sdc``, ``lane_shift.sdc`` (the lane constraint set
-             after its rebudget), ``vxu_func.sdc`` and ``vxu_shift.sdc``
+             after its rebudget), ``vxu_func.sdc`` and ``vxu_shift.sdc``,
+             and ``macro_derate.sdc``, which each of them sources from its
+             own folder
 ``timing``   the flat timing report of the unit, setup and hold in both
              modes, and the lane port budget table
 ===========  ============================================================
@@ -267,7 +274,10 @@ SS, TT, FF, which a view written with another corner's delays breaks.
 The register file macros (fakeregfile_64x64 in the lanes, fakeregfile_128x64
 in the dispatch buffer) have a typical view only. The same view is read at
 SS, TT and FF, and the constraints derate it by 10% either way, so any path
-through a macro at SS or FF is an estimate. The kit has no layout for these
+through a macro at SS or FF is an estimate. The derate stands in
+``sdc/macro_derate.sdc``, which every constraint file sources, so it holds
+for the lanes' macros too when the unit is timed flat with the top's
+constraints; keep it beside them. The kit has no layout for these
 macros, and both GDS files carry them empty (Shendi-VXU specification,
 section 8).
 
@@ -292,7 +302,7 @@ earlier than the check.
 ============
 
 The pending list of the sign-off (``signoff/pending``) holds the rows
-listed below as of release 2.0.
+listed below as of release 2.1.
 
 ===============================  ====================================  ==============
 row                              figure                                goal

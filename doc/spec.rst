@@ -437,7 +437,9 @@ ones. A read and a write of one address on one edge return the old word.
 The macros have 50 ps of setup and hold, so hold buffers are planned at all
 macro inputs. Their signal pins lie on M4 along one long edge. They have a
 typical view only, so they take a 10% derate, and any figure that rests on
-them is an estimate. The limits give the power check 1.4 mW for each 64x64
+them is an estimate. The rule stands once, in ``macro_derate.sdc``, which
+every constraint file of both levels sources, so it holds in every timing
+session, the unit read flat with the top's constraints included. The limits give the power check 1.4 mW for each 64x64
 macro and 1.8 mW for each 128x64 macro at 900 MHz, which are estimates as
 well. In the IR runs of the record "Static IR drop of the top and the lane",
 each macro of either kind drew about 6.9 mA, close to 4.8 mW at 0.7 V.

@@ -173,3 +173,17 @@ release_9_vxu,2026-12-22,vxu,signoff run --release vxu (clean checkout of 7665bc
 release_9_1ghz_lane,2026-12-22,lane,signoff run --release lane-1ghz (clean checkout of 7665bcf; replaced machine),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; record check 16 of 16; release 2.0 rebuilt
 release_9_1ghz_vxu,2026-12-22,vxu,signoff run --release vxu-1ghz (clean checkout of 7665bcf; replaced machine),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record (17 of 17) checks passed; release 2.0 rebuilt
 port_rates_1,2026-12-22,vxu,RTL simulation (make port-rates; RTL of release 2.0),,,,,,,,"load: 40 beats in 48 cycles with ld_ready low in 8; store: 200 STOREs with st_ready high, last beat 459 cycles after the first offer (0.436 beats a cycle); record ""Load and store beat rates"""
+derate_1_lane,2026-12-22,lane,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff (working tree of cab97e9 before its commit; 900 MHz),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; runs/signoff.csv unchanged; pictures byte-identical to release 2.0's; sdc check 20 of 20 with the shared macro derate
+derate_1_vxu,2026-12-22,vxu,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff (working tree of cab97e9 before its commit; 900 MHz),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF OPEN on the listed die area goal alone; runs/signoff.csv unchanged; own checks pass but top utilization
+derate_1_1ghz_lane,2026-12-22,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 signoff (working tree of cab97e9 before its commit),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; runs/signoff.csv unchanged; pictures byte-identical to release 2.0's
+derate_1_1ghz_vxu,2026-12-22,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 signoff (working tree of cab97e9 before its commit),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF OPEN on the listed die area goal alone; runs/signoff.csv unchanged; own checks pass but top utilization
+flat_derate_before,2026-12-22,vxu,make flat-timing flat-path on derate_1 with the constraint files of 260cb1f (both grades),55.4,0.0,10.3,,,,,"900 MHz: setup SS +55.4 func / +5404.1 shift, hold SS +30.5, FF +10.3 both modes; 1 GHz: +26.6 / +5492.0, +31.8, +11.6; u_lane0 u_rf_a arc 228.9 ps SS / 207.1 ps FF, path slack +687.8 / +206.7 (900 MHz), +562.9 / +201.3 (1 GHz); budget tables equal to the committed ones; record ""Flat timing: the lane macros' 10% derate"""
+flat_derate_after,2026-12-22,vxu,make flat-timing flat-path on derate_1 with the constraint files of cab97e9 (both grades),55.4,0.0,10.3,,,,,"all flat worst slacks equal to flat_derate_before; arc 239.8 ps SS / 196.2 ps FF, path slack +676.9 / +195.8 (900 MHz), +552.0 / +190.4 (1 GHz); budget tables byte-identical; no path fails, no ECO"
+clean_12_lane,2026-12-23,lane,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of cab97e9),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; runs/signoff.csv and budget table unchanged; pictures byte-identical to release 2.0's; release 2.1
+clean_12_vxu,2026-12-23,vxu,make SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of cab97e9),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF OPEN on the listed die area goal alone; flat +55.4 / +10.3 ps with every macro derated 10%; own checks pass but top utilization; hand-off read-back passes (34 views); release 2.1
+clean_12_1ghz_lane,2026-12-23,lane,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of cab97e9),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; figures and budget table unchanged; pictures byte-identical; release 2.1
+clean_12_1ghz_vxu,2026-12-23,vxu,make GRADE=1ghz SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14 signoff and hand-off (clean checkout of cab97e9),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF OPEN on the listed die area goal alone; flat +26.6 / +11.6 ps; own checks pass but top utilization; hand-off read-back passes; release 2.1
+release_10_lane,2026-12-23,lane,signoff run --release lane (clean checkout of cab97e9),56.3,0.0,16.1,0,0,4890.5,53.5,SIGNOFF PASS; record check 16 of 16; release 2.1
+release_10_vxu,2026-12-23,vxu,signoff run --release vxu (clean checkout of cab97e9),69.7,0.0,10.3,0,0,2454.1,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record (17 of 17) checks passed; release 2.1
+release_10_1ghz_lane,2026-12-23,lane,signoff run --release lane-1ghz (clean checkout of cab97e9),36.6,0.0,15.7,0,0,4978.5,54.4,SIGNOFF PASS; record check 16 of 16; release 2.1
+release_10_1ghz_vxu,2026-12-23,vxu,signoff run --release vxu-1ghz (clean checkout of cab97e9),28.5,0.0,11.6,0,0,2486.8,20.0,SIGNOFF FAIL on the listed die area goal alone; levels and record (17 of 17) checks passed; release 2.1
